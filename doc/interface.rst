@@ -1,0 +1,335 @@
+=============
+TRB interface
+=============
+
+The block takes 16 carriers of complex samples from four DDR lanes and delivers one stream of timing-corrected
+samples on AXI4-Stream, one output per issue of a carrier. You set each carrier's rate, loop gains and enable, and
+read its lock and overflow status, through an unclocked four-phase register port. A 272-bit fabric bus passes
+through on its own clock. This document gives everything that you see at the ports and every formula, so that a
+model built from it matches the block bit for bit.
+
+Ports
+=====
+
+The budgets inside the block are the period, less its 3% setup uncertainty and the outside delay, counted from the
+mean clock arrival at the port registers. Lane ports exist for n = 0 to 3. In ``shift`` every input and output delay is at most 40% of the 5 ns
+period, and ``scan_en`` is 0 in ``func``.
+
+============================  ===  =====  ===========================  ====  ==========================================
+Port                          Dir  Width  Clock                        Edge  Timing budget
+============================  ===  =====  ===========================  ====  ==========================================
+``core_clk``                  in   1                                   S     941.17 ps, insertion at most 350 ps, skew
+                                                                             at most 80 ps
+``core_rst_n``                in   1      asynchronous                 S     see Resets
+``rx_clk<n>``                 in   1                                   N     2 ns, insertion at most 120 ps, spread at
+                                                                             most 20 ps
+``rx_rst_n<n>``               in   1      asynchronous                 N     see Resets
+``rx_data<n>``                in   16     ``rx_clk<n>``, both edges    N     valid from 350 ps before to 350 ps after
+                                                                             every edge at the pin, pin-to-D within
+                                                                             40 ps of the insertion
+``rx_frame<n>``               in   1      ``rx_clk<n>``, both edges    N     as ``rx_data<n>``
+``m_axis_tdata``              out  32     ``core_clk``                 S     output delay 400 ps, 513 ps from the
+                                                                             register's clock to the pin
+``m_axis_tuser``              out  4      ``core_clk``                 S     as ``m_axis_tdata``
+``m_axis_tsymbol``            out  1      ``core_clk``                 S     as ``m_axis_tdata``
+``m_axis_tvalid``             out  1      ``core_clk``                 S     as ``m_axis_tdata``
+``m_axis_tready``             in   1      ``core_clk``                 S     input delay 420 ps, 493 ps from the pin to
+                                                                             the skid registers, setup included
+``reg_req``                   in   1      asynchronous                 E     at most 0.94 ns to its synchronizer
+``reg_ack``                   out  1      ``core_clk`` flop            E     at most 0.94 ns from its flop
+``reg_we``                    in   1      bundled with ``reg_req``     E     at most 0.94 ns to its register
+``reg_addr``                  in   7      bundled with ``reg_req``     E     as ``reg_we``
+``reg_wdata``                 in   32     bundled with ``reg_req``     E     as ``reg_we``
+``reg_rdata``                 out  32     valid with ``reg_ack``       E     at most 0.94 ns from its register
+``fabric_clk``                in   1                                   W     1.25 ns, both columns balanced
+``fabric_rst_n``              in   1      asynchronous                 W     see Resets
+``ft_in_data``                in   256    ``fabric_clk``               W     input delay 625 ps, 588 ps from the pin
+                                                                             to stage 1, setup included
+``ft_in_ctrl``                in   16     ``fabric_clk``               W     as ``ft_in_data``
+``ft_out_data``               out  256    ``fabric_clk``               E     output delay 600 ps, 613 ps from stage
+                                                                             2's clock to the pin
+``ft_out_ctrl``               out  16     ``fabric_clk``               E     as ``ft_out_data``
+``scan_en``                   in   1                                   S     drives every clock gate's test enable
+``scan_in``                   in   16     the chain's clock            S     chain n at bit n
+``scan_out``                  out  16     the chain's clock            S     chain n at bit n, tied low in the RTL
+============================  ===  =====  ===========================  ====  ==========================================
+
+Lanes
+=====
+
+A sample is complex, with 16-bit two's complement I and Q, and is written {I[15:0], Q[15:0]} with I high. Lane n
+carries carriers n, n+4, n+8 and n+12 in that order, repeating, one sample per ``rx_clk<n>`` cycle at 500 MS/s.
+I is sampled on the rising edge and Q on the following falling edge, with the clock center-aligned to the data.
+``rx_frame<n>`` is 1 on both edges of carrier n's sample and 0 on every other edge. A sample whose two frame
+values differ is outside this specification.
+
+The block numbers the samples of a lane by position. A sample with frame 1 is position 0 (carrier n), and each
+following sample takes the next position (n+4, n+8, n+12, then n again). A frame of 1 always restarts the count at
+position 0. After a reset or a lane clear, samples are dropped until the first sample with frame 1.
+
+Sample stream
+=============
+
+The stream is an AXI4-Stream master on ``core_clk``. A beat transfers at an edge where ``m_axis_tvalid`` and
+``m_axis_tready`` are both high, and ``m_axis_tready`` acts at that same edge. While ``m_axis_tvalid`` is high and
+``m_axis_tready`` low, the beat and ``m_axis_tvalid`` are held.
+
+=====================  =============================================================
+Signal                 Content
+=====================  =============================================================
+``m_axis_tdata``       the output sample, yI in [31:16] and yQ in [15:0]
+``m_axis_tuser``       the carrier number, 0 to 15
+``m_axis_tsymbol``     1 for the on-time sample of a symbol, 0 for the mid-symbol one
+=====================  =============================================================
+
+Each issue of a carrier produces exactly one beat, and a carrier's beats leave in the order of its issues. The
+mix of carriers in the stream depends on when their samples arrive, so a checker compares each carrier's sequence
+on its own. ``m_axis_tvalid`` is 0 from the moment ``core_rst_n`` is asserted, and a beat that was offered and not
+taken then is withdrawn.
+
+Register port
+=============
+
+The port is unclocked and uses a four-phase handshake with bundled data.
+
+1. You set ``reg_we``, ``reg_addr`` and ``reg_wdata`` and then raise ``reg_req``.
+2. The block samples ``reg_req`` through a two-flop synchronizer, performs the access once, drives ``reg_rdata``
+   for a read and raises ``reg_ack``.
+3. You lower ``reg_req``.
+4. The block lowers ``reg_ack``. You start the next request only after ``reg_ack`` is low.
+
+The bundled signals must be stable from before ``reg_req`` rises until after ``reg_req`` falls. ``reg_rdata`` is
+valid while ``reg_ack`` is high after a read, and carries no defined value after a write. ``reg_ack`` rises at
+least two ``core_clk`` cycles after ``reg_req``, and a CTRL write may wait up to 21 more cycles (see Concurrent
+requests).
+
+``reg_ack`` is the ack flop ANDed with the synchronized core reset, so it goes low as soon as ``core_rst_n`` is
+asserted, even while ``core_clk`` is stopped. A request that is still high when the reset ends is served once, as
+a new request. A requester that has seen ``reg_ack`` must lower ``reg_req`` before ``core_rst_n`` is released.
+Every write is idempotent, so a request served again after a reset does no harm.
+
+Register map
+============
+
+Addresses 0x00 to 0x4F hold one register per carrier c at the base address plus c. Other addresses read 0 and
+ignore writes, unused bits read 0 and ignore writes, and writes to read-only fields are ignored.
+
+========  ====================  ======  ======  ==========  =============================================
+Address   Name                  Bits    Access  Reset       Content
+========  ====================  ======  ======  ==========  =============================================
+0x00 + c  ``RATE[c]``           [17:0]  rw      0x20000     input samples per output, u2.16
+0x10 + c  ``KP[c]``             [15:0]  rw      0           proportional gain, unsigned
+0x20 + c  ``KI[c]``             [15:0]  rw      0           integral gain, unsigned
+0x30 + c  ``CTRL[c]``           [0]     rw      0           enable
+0x40 + c  ``STATUS[c]``         [1:0]   r/w1c   0           bit 0 lock (read-only), bit 1 overflow (sticky,
+                                                            write 1 to clear)
+0x50      ``LOCK_ALL``          [15:0]  ro      0           lock bit of carrier c at bit c
+0x51      ``OVERFLOW_ALL``      [15:0]  r/w1c   0           overflow bit of carrier c at bit c, the same bits
+                                                            as ``STATUS[c]`` bit 1
+0x52      ``LOCK_THRESHOLD``    [15:0]  rw      0x0400      lock threshold for all carriers
+0x53      ``ID``                [31:0]  ro      0x54524201  block identifier
+========  ====================  ======  ======  ==========  =============================================
+
+A RATE, KP, KI or LOCK_THRESHOLD write is applied in one cycle. An issue uses the RATE, KP and KI values that the
+registers hold in the cycle of its slot.
+
+Formats and formulas
+====================
+
+All arithmetic is two's complement and exact. Every intermediate is wide enough that nothing wraps, ``>>>`` is
+an arithmetic right shift (it rounds toward minus infinity), and x mod N lies in 0 to N - 1.
+
+============  ===============================================================
+Function      Definition
+============  ===============================================================
+sat16(x)      x clamped to [-32768, 32767]
+sat18(x)      x clamped to [-131072, 131071]
+sat32(x)      x clamped to [-2^31, 2^31 - 1]
+clamp(x,a,b)  x clamped to [a, b]
+============  ===============================================================
+
+Ring
+----
+
+Carrier c has a committed word count W_c (11 bits, mod 2048), 0 after a core reset. Samples of carrier c are
+numbered s = 0, 1, 2 and so on after the core reset, counting only the samples of committed words. Sample s lies
+in word s >> 1, in the even half (bits [31:0]) when s is even and the odd half (bits [63:32]) when s is odd. Each
+half is {I, Q}. Word w of carrier c lies in bank (w + c) mod 8, at row 8c + ((w mod 64) >> 3).
+
+A pair buffer per carrier holds the even sample until the odd one arrives, and the word is then written whole.
+W_c increments only after the word's write edge has passed, so a read issued after that returns it.
+
+Issue
+-----
+
+The phase of carrier c is P = {m[11:0], mu[15:0]} (28 bits). m is the sample index of the next timing instant
+(mod 4096) and mu its fraction, u0.16. After a core reset m = 2 and mu = 0. With j = m >> 1 (11 bits), an issue
+reads words j - 1, j and j + 1 (mod 2048) and takes the four samples from them. x(i) is the carrier's sample i,
+with i taken mod 4096 like m.
+
+======  =====================  =============  =============  =====================
+m       x(m-1)                 x(m)           x(m+1)         x(m+2)
+======  =====================  =============  =============  =====================
+even    odd half of j - 1      even of j      odd of j       even of j + 1
+odd     even half of j         odd of j       even of j + 1  odd of j + 1
+======  =====================  =============  =============  =====================
+
+The wheel's slot counter runs 0 to 15, one step per ``core_clk`` cycle, and carrier c is considered in the cycle
+whose slot is c. It issues in that cycle when all of these hold, and otherwise the slot is a bubble:
+
+* ``CTRL[c]`` bit 0 is 1,
+* word j + 1 is committed, that is ((W_c - j - 2) mod 2048) < 1024,
+* an output credit is free,
+* no overflow move for this carrier happens in this cycle,
+* no CTRL write to this carrier is being applied in this cycle.
+
+Phase advance
+-------------
+
+Issue k of a carrier reads and interpolates at P(k). The phase of its next issue is::
+
+   step(k)   = clamp(rate(k) + c(k-1), 0, 2^18 - 1)
+   P(k+1)    = (P(k) + step(k)) mod 2^28
+
+rate(k) is the carrier's RATE captured at issue k (u2.16), and c(k-1) is the correction of the carrier's previous
+issue (s2.16, 18 bits), which is 0 for the first issue after a reset or an enable. The correction c(k) of issue
+k therefore steers the read of issue k + 2.
+
+Overflow and moves
+------------------
+
+Before writing word W_c of carrier c, the writer forms D = (W_c - j + 1) mod 2048 with the carrier's current m,
+read as a signed 11-bit number.
+
+* An enabled carrier with D >= 64 overflows. Its sticky overflow bit is set, m := 2 (W_c - 32) mod 4096, mu is
+  kept and the lock counter is cleared. The integrator, correction, history and symbol toggle are kept.
+* A disabled carrier with D >= 34 is moved silently. m := 2 (W_c - 32) mod 4096 and mu := 0, and neither the
+  overflow bit nor the lock counter changes.
+
+The move takes effect before the word is written, which happens in a later cycle. A disabled carrier's window
+therefore stays 33 words behind the writer once its ring holds that much data.
+
+A lane clear, caused by ``rx_rst_n<n>``, empties the pair buffers of the lane's four carriers (the even sample is
+discarded and W_c is unchanged), drops the lane's samples until the next frame bit and sets those four carriers'
+overflow bits.
+
+Enable and disable
+------------------
+
+Writing ``CTRL[c]`` bit 0 from 0 to 1 clears the carrier's mu, integrator, stored correction, history p and h,
+symbol toggle and lock counter, and keeps m. The next output is on-time. Writing 0 stops issues from the next
+slot, and issues already in the pipeline complete with their outputs and write-backs.
+
+Farrow interpolator
+-------------------
+
+I and Q are interpolated separately with the same formulas. The inputs are xm1 = x(m-1), x0 = x(m), x1 = x(m+1),
+x2 = x(m+2) (signed 16 bits) and mu (unsigned, 0 to 65535). With ``FARROW_ORDER`` = 3 (cubic Lagrange)::
+
+   a3  = -xm1 + 3*x0 - 3*x1 + x2
+   a2  = 3*xm1 - 6*x0 + 3*x1
+   a1  = -2*xm1 - 3*x0 + 6*x1 - x2
+   mu6 = (mu * 10923) >> 16
+   h2  = a2 + ((a3 * mu) >>> 16)
+   h1  = a1 + ((h2 * mu) >>> 16)
+   y   = sat16(x0 + ((h1 * mu6 + 32768) >>> 16))
+
+With ``FARROW_ORDER`` = 2 (piecewise parabolic, alpha = 1/2)::
+
+   a2  = xm1 - x0 - x1 + x2
+   a1  = -xm1 - x0 + 3*x1 - x2
+   h1  = a1 + ((a2 * mu) >>> 16)
+   y   = sat16(x0 + ((h1 * mu + 65536) >>> 17))
+
+Output, detector and loop filter
+--------------------------------
+
+Each carrier has a symbol toggle t, 1 after a reset or an enable. An output is on-time when t = 1, and it is sent
+with ``m_axis_tsymbol`` = t, after which t flips. The history holds p, the last on-time output, and h, the last mid
+output, both 0 after a reset or an enable. For an on-time output y, using p and h from before this output::
+
+   e_raw = hI*(pI - yI) + hQ*(pQ - yQ)
+   e     = sat16(e_raw >>> 15)
+
+The history is then updated, p := y after an on-time output and h := y after a mid output. The loop filter runs
+for every issue k, with kp and ki (unsigned 16 bits) captured at the issue and integ a signed 32-bit value::
+
+   on-time:  integ := sat32(integ + ki*e)
+             c(k)  = sat18((kp*e + integ) >>> 14)      (sum formed at 34 bits, integ already updated)
+   mid:      c(k)  = sat18(integ >>> 14)               (integ unchanged)
+
+The lock counter lc (4 bits) changes at every on-time output. It becomes min(lc + 1, 15) when abs(e) is below
+``LOCK_THRESHOLD`` and 0 otherwise, with abs(e) formed at 17 bits. The lock bit is lc = 15. The counter is cleared
+by a reset, an enable and an enabled carrier's overflow move.
+
+Feedthrough
+===========
+
+``ft_out_data`` and ``ft_out_ctrl`` equal ``ft_in_data`` and ``ft_in_ctrl`` delayed by exactly two rising edges of
+``fabric_clk``. During ``fabric_rst_n``, ``ft_out_ctrl`` is 0 and the control bits of both stages are cleared.
+The data bits are not reset.
+
+Resets
+======
+
+Every reset is active low, asserted asynchronously and released through a two-flop synchronizer in its domain.
+While a domain is in reset, no port that it serves accepts a transfer.
+
+=================  ===============================================================================
+Reset              Effect at the ports
+=================  ===============================================================================
+``core_rst_n``     ``m_axis_tvalid`` and ``reg_ack`` low at once. Registers, rings, queue and carrier
+                   state return to their reset values, every lane FIFO is emptied and lane samples
+                   are dropped.
+``rx_rst_n<n>``    lane n's samples are dropped, then lane n is cleared as in Overflow and moves
+``fabric_rst_n``   ``ft_out_ctrl`` low, ``ft_out_data`` not reset
+=================  ===============================================================================
+
+Each reset must be held for at least 8 cycles of every clock whose logic it clears: ``core_rst_n`` for
+``core_clk`` and every ``rx_clk``, ``rx_rst_n<n>`` for ``rx_clk<n>`` and ``core_clk``, and ``fabric_rst_n`` for
+``fabric_clk``. The figure is derived in *TRB timing-recovery elastic sample buffer*, section Resets. A reset may
+lose samples but never creates one.
+
+Concurrent requests
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Requests that meet
+     - Outcome
+   * - a read and a write of one ring word
+     - They never meet at one edge. A read fetches only committed words, j - 1 to j + 1, so never word W_c,
+       which is the next to be written. Word W_c takes the row of word W_c - 64, and the overflow check moves
+       the window off that row before the word is written.
+   * - two or more lanes on one bank in one cycle
+     - A rotating priority picks one, and the others wait in their lane FIFOs. Each bank takes at most one write
+       per cycle, and the order of words within a carrier is kept. The order between lanes is free.
+   * - a RATE, KP or KI write and an issue of that carrier
+     - The issue uses the value held in the cycle of its slot, and the write takes effect from the carrier's
+       next issue.
+   * - a CTRL write and a carrier in flight
+     - The write waits, with ``reg_ack`` low, until no issue of the carrier is between E0 and its last
+       write-back at E20, and it is applied in a cycle in which the carrier does not issue. The wait is at most
+       21 cycles, and the write never meets a write-back.
+   * - an overflow move and the carrier's slot or phase advance
+     - The move wins. The slot is a bubble and the advance in that cycle is dropped.
+   * - an overflow move and an enable of the same carrier
+     - Both take effect. The move sets m and the enable clears the fields it lists.
+   * - a W1C write and a new overflow of one bit
+     - The bit stays set.
+   * - a register read and a status update
+     - The read returns the value before or after the update, and the order is free.
+   * - a register request and ``core_rst_n``
+     - ``reg_ack`` falls at once. An unacknowledged request still high at release is served once. A requester
+       that has seen ``reg_ack`` lowers ``reg_req`` before release, so nothing is served twice.
+   * - ``rx_rst_n<n>`` and lane n's traffic
+     - The lane's samples in flight are lost, its four carriers' overflow bits are set and no sample reaches
+       another carrier's ring. Other lanes are not affected.
+   * - ``rx_rst_n<n>`` overlapping ``core_rst_n``
+     - A lane reset that ends after the core reset clears the lane and sets its carriers' overflow bits. One
+       that ends before leaves them clear. When the two end within a few cycles of each other, either outcome
+       is correct, so read ``STATUS`` after the resets rather than predicting it.
+   * - a beat offered and ``core_rst_n``
+     - ``m_axis_tvalid`` falls and the beat is withdrawn.
