@@ -1,0 +1,18 @@
+// Clock gate wrapper
+
+module trb_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gated_clk
+);
+
+  // Use the kit's integrated clock gate, LVT like the rest of the clock tree
+  ICGx1_ASAP7_75t_L u_icg (
+    .CLK(clk),
+    .ENA(enable),
+    .SE(scan_en),
+    .GCLK(gated_clk)
+  );
+
+endmodule
