@@ -1,0 +1,46 @@
+# TRB block
+
+SHELL := /bin/bash
+export TMPDIR := /tmp
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+SIGNOFF_CONFIG := signoff/trb.toml
+SIGNOFF_OUT := build/signoff
+
+.PHONY: all ci cases bench function mutants formal early
+
+all: place
+
+include flow/stages.mk
+
+# Regenerate the bench's cases from the reference model
+cases:
+	python3 model/gen_cases.py
+
+# Bench on the RTL through the sign-off command
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+# Bench, mutants and coverage through the sign-off command
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 6 --out $(SIGNOFF_OUT)/function
+
+# Lane FIFO clear proof
+formal:
+	mkdir -p build/formal
+	cd tests/formal && sby -f --prefix ../../build/formal/lane_fifo lane_fifo.sby
+
+# Constraints and taps on the placed database
+early: $(FLOW_BUILD)/5_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/5_place.odb --out $(SIGNOFF_OUT)/early
+
+# Continuous integration: function checks beside the flow through placement
+ci:
+	mkdir -p build/ci
+	set -o pipefail; $(MAKE) --no-print-directory function > build/ci/function.log 2>&1 & function_pid=$$!; \
+	set -o pipefail; $(MAKE) --no-print-directory place check-floorplan early > build/ci/flow.log 2>&1; flow_status=$$?; \
+	wait $$function_pid; function_status=$$?; \
+	tail -n 25 build/ci/function.log; tail -n 40 build/ci/flow.log; \
+	echo "ci: function exit $$function_status, flow exit $$flow_status"; \
+	test $$function_status -eq 0 -a $$flow_status -eq 0
