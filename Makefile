@@ -39,7 +39,7 @@ early: $(FLOW_BUILD)/5_place.odb
 ci:
 	mkdir -p build/ci
 	set -o pipefail; $(MAKE) --no-print-directory function > build/ci/function.log 2>&1 & function_pid=$$!; \
-	set -o pipefail; $(MAKE) --no-print-directory place check-floorplan early > build/ci/flow.log 2>&1; flow_status=$$?; \
+	set -o pipefail; $(MAKE) --no-print-directory place gate check-floorplan early > build/ci/flow.log 2>&1; flow_status=$$?; \
 	wait $$function_pid; function_status=$$?; \
 	tail -n 25 build/ci/function.log; tail -n 40 build/ci/flow.log; \
 	echo "ci: function exit $$function_status, flow exit $$flow_status"; \

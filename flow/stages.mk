@@ -47,3 +47,8 @@ $(FLOW_BUILD)/5_place.odb: $(FLOW_BUILD)/4_scan.odb flow/scripts/place.tcl $(FLO
 # Floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_BUILD)/5_place.odb
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/check_floorplan.log flow/check_floorplan.tcl
+
+# Legal macros and connected supplies on the placed design
+.PHONY: gate
+gate: $(FLOW_BUILD)/5_place.odb
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/gate.log flow/scripts/gate.tcl

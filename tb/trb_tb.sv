@@ -214,6 +214,11 @@ module trb_tb;
     return 32'h0;
   endfunction
 
+  // Sample on each lane at its next rising edge
+  int lane_edge_carrier [LANES];
+  int lane_edge_index [LANES];
+  bit lane_edge_frame [LANES];
+
   // Pick the sample for the next lane cycle
   function automatic void next_lane_sample(int lane, output logic [31:0] sample, output logic frame);
     int carrier;
@@ -224,6 +229,7 @@ module trb_tb;
     if (!lane_streaming[lane]) begin
       sample = {16'h5A5A ^ 16'(lane), 16'hA5A5};
       frame = 1'b0;
+      lane_edge_carrier[lane] = -1;
       return;
     end
     if (source_kind == SOURCE_FILE && lane_position[lane] == 0 && sent[lane] >= stream_limit + PAD_SAMPLES) begin
@@ -235,8 +241,37 @@ module trb_tb;
     carrier = lane + 4 * lane_position[lane];
     sample = sample_at(carrier, sent[carrier]);
     frame = (lane_position[lane] == 0);
+    lane_edge_carrier[lane] = carrier;
+    lane_edge_index[lane] = sent[carrier];
+    lane_edge_frame[lane] = frame;
     sent[carrier]++;
     lane_position[lane] = (lane_position[lane] + 1) % 4;
+  endfunction
+
+  // Expect the first sample after a lane reset at the third rising edge after its release, since the
+  // synchronizer takes two edges, then the first frame from there on
+  localparam int RELEASE_EDGES = 3;
+
+  bit lane_release_watch [LANES];
+  int lane_release_edges [LANES];
+  int lane_release_taken [LANES];
+  int first_after_release [CARRIERS];
+
+  function automatic void watch_lane_release(int lane);
+    lane_release_watch[lane] = 1;
+    lane_release_edges[lane] = 0;
+    lane_release_taken[lane] = 0;
+    for (int k = 0; k < 4; k++) first_after_release[lane + 4 * k] = -1;
+  endfunction
+
+  function automatic void note_release_edge(int lane);
+    if (!lane_release_watch[lane]) return;
+    lane_release_edges[lane]++;
+    if (lane_release_edges[lane] < RELEASE_EDGES || lane_edge_carrier[lane] < 0) return;
+    if (lane_release_taken[lane] == 0 && !lane_edge_frame[lane]) return;
+    first_after_release[lane_edge_carrier[lane]] = lane_edge_index[lane];
+    lane_release_taken[lane]++;
+    if (lane_release_taken[lane] == 4) lane_release_watch[lane] = 0;
   endfunction
 
   // Drive one lane, DDR with the clock centered in the data eye
@@ -251,7 +286,10 @@ module trb_tb;
       rx_frame[lane] = frame;
       rx_data[lane] = sample[31:16];
       #(edge_time - $realtime);
-      if (lane_clock_on[lane]) rx_clk[lane] = 1'b1;
+      if (lane_clock_on[lane]) begin
+        rx_clk[lane] = 1'b1;
+        note_release_edge(lane);
+      end
       #(edge_time + lane_period[lane] / 4.0 - $realtime);
       rx_data[lane] = sample[15:0];
       #(edge_time + lane_period[lane] / 2.0 - $realtime);
@@ -402,6 +440,8 @@ module trb_tb;
   int jumps_allowed [CARRIERS];
   int jump_limit [CARRIERS];
   int jump_count [CARRIERS];
+  bit release_check [CARRIERS];
+  bit silent_carriers [CARRIERS];
 
   // Predictions
   hypothesis_t hypotheses [CARRIERS][$];
@@ -536,20 +576,17 @@ module trb_tb;
       if (beat[32:0] === {symbol, data}) survivors.push_back(trial);
     end
 
-    // Try an overflow move of the instant, with the current or the previous mu
+    // Try an overflow move of the instant. The writer checks before every word and a move waits for the
+    // advance of an issue in flight, so it moves the window at exactly 64 words from the advanced instant,
+    // to 2 (W - 32) = 2 j + 62 with mu kept.
     if (survivors.size() == 0 && allow_moves[carrier]) begin
       foreach (hypotheses[carrier][i]) begin
         m = int'(hypotheses[carrier][i].state.phase >> 16);
-        for (int target = m + 50; target <= m + 66; target++) begin
-          if (target % 2 != 0) continue;
-          for (int which = 0; which < 2; which++) begin
-            moved = hypotheses[carrier][i];
-            moved.state.phase = {24'(target), which == 0 ? moved.state.phase[15:0] : moved.state.previous_mu};
-            moved.state.lock_count = 4'd0;
-            beat = hypothesis_issue(moved, carrier);
-            if (beat[32:0] === {symbol, data}) survivors.push_back(moved);
-          end
-        end
+        moved = hypotheses[carrier][i];
+        moved.state.phase = {24'((m & ~1) + 62), moved.state.phase[15:0]};
+        moved.state.lock_count = 4'd0;
+        beat = hypothesis_issue(moved, carrier);
+        if (beat[32:0] === {symbol, data}) survivors.push_back(moved);
       end
       if (survivors.size() != 0) move_count[carrier]++;
     end
@@ -619,6 +656,11 @@ module trb_tb;
         if (step > 2 && jumps_allowed[carrier] > 0 && step - 2 <= jump_limit[carrier]) begin
           jumps_allowed[carrier]--;
           jump_count[carrier]++;
+          if (release_check[carrier] && decoded_index != first_after_release[carrier]) begin
+            fail($sformatf("carrier %0d: first sample after the lane reset is %0d, expected %0d from edge %0d on",
+                           carrier, decoded_index, first_after_release[carrier], RELEASE_EDGES));
+          end
+          release_check[carrier] = 0;
         end else begin
           fail($sformatf("carrier %0d output %0d: sample %0d follows sample %0d (loss or repetition)", carrier,
                          segment_count[carrier], decoded_index, last_index[carrier]));
@@ -635,6 +677,9 @@ module trb_tb;
       end else if ($realtime - first_output_time[carrier] <= WORKLOAD_WINDOW_SAMPLES * SAMPLE_PERIOD_NS) begin
         window_count[carrier]++;
       end
+    end
+    if (silent_carriers[carrier]) begin
+      fail($sformatf("carrier %0d output %s after its disable was acknowledged", carrier, beat_text(symbol, data)));
     end
     case (check_mode[carrier])
       CHECK_FILE: check_file(carrier, symbol, data);
@@ -709,10 +754,17 @@ module trb_tb;
     reg_wdata = data;
     #(random_real(0.1, handshake_max_ns));
     request_outputs = output_count;
+    if (write && address >= ADDR_CTRL && address < ADDR_CTRL + 16 && data[0]) silent_carriers[address[3:0]] = 0;
     reg_req = 1'b1;
     wait (reg_ack === 1'b1);
     ack_outputs = output_count;
     ack_sent = sent;
+
+    // Expect no beat of a disabled carrier once its write is acknowledged, because the write waits for the
+    // last write-back of every issue in flight, and their beats leave before it while TREADY stays high
+    if (write && address >= ADDR_CTRL && address < ADDR_CTRL + 16 && !data[0] && ready_mode == 0) begin
+      silent_carriers[address[3:0]] = 1;
+    end
     #(0.01);
     read_data = reg_rdata;
     #(core_period + random_real(0.0, handshake_max_ns));
@@ -1174,6 +1226,7 @@ module trb_tb;
   task automatic run_lane_reset();
     int sent_at_assert [CARRIERS];
     int length;
+    int frame_edge;
     logic [15:0] mask;
     start_ramp_traffic();
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1187,15 +1240,24 @@ module trb_tb;
         sent_at_assert = sent;
         rx_rst_n[lane] = 1'b0;
         repeat (length) @(posedge rx_clk[lane]);
+
+        // Release so that the next frame falls on each of the first four edges in turn
+        frame_edge = 1 + (phase + lane) % 4;
+        while ((lane_position[lane] + 3 + frame_edge) % 4 != 0) @(posedge rx_clk[lane]);
         #(random_real(0.05, 1.9));
+        watch_lane_release(lane);
         rx_rst_n[lane] = 1'b1;
         for (int k = 0; k < 4; k++) begin
           int carrier;
           carrier = lane + 4 * k;
           jumps_allowed[carrier] = 1;
           jump_limit[carrier] = sent[carrier] - sent_at_assert[carrier] + 6;
+          release_check[carrier] = 1;
         end
         wait_outputs_each(6, 3000.0);
+        for (int k = 0; k < 4; k++) begin
+          if (release_check[lane + 4 * k]) fail($sformatf("carrier %0d did not restart after the reset", lane + 4 * k));
+        end
         mask = 16'h1111 << lane;
         register_expect(ADDR_OVERFLOW_ALL, {16'h0, mask}, $sformatf("lane %0d reset sets exactly its carriers' overflow bits", lane));
         register_write(ADDR_OVERFLOW_ALL, 32'hFFFF);
@@ -1212,8 +1274,13 @@ module trb_tb;
   endtask
 
   // Reset the core alone while a register access is in a given phase
+  // Acknowledge a request held across a core reset two edges for the reset synchronizer, two for the request
+  // synchronizer and one for the acknowledge after the release
+  localparam int RELEASE_ACK_EDGES = 5;
+
   task automatic core_reset_once(int phase);
     int at_assert [CARRIERS];
+    int edges;
     realtime asserted;
 
     // Bring the handshake to its phase
@@ -1257,12 +1324,25 @@ module trb_tb;
       core_cycles(8);
     end
     if ($realtime < asserted + 16.5) #(asserted + 16.5 - $realtime);
+
+    // Release between two edges, so that the edges after it can be counted
+    @(negedge core_clk);
+    #(random_real(0.05, 0.4));
     core_rst_n = 1'b1;
     progress($sformatf("core reset in handshake phase %0d", phase));
 
-    // Serve a request that was high at release once
+    // Serve a request that was high at release once, at the edge that the two synchronizers give
     if (phase == 1) begin
-      wait (reg_ack === 1'b1);
+      edges = 0;
+      while (reg_ack !== 1'b1 && edges <= 40) begin
+        @(posedge core_clk);
+        #(0.01);
+        edges++;
+      end
+      if (edges != RELEASE_ACK_EDGES) begin
+        fail($sformatf("request held across the core reset acknowledged at edge %0d after the release, expected %0d",
+                       edges, RELEASE_ACK_EDGES));
+      end
       #(core_period + 0.2);
       reg_req = 1'b0;
       wait (reg_ack === 1'b0);
@@ -1346,10 +1426,37 @@ module trb_tb;
     register_expect(ADDR_OVERFLOW_ALL, 32'h0, "no overflow after the resets settle");
   endtask
 
+  // Change a rate in flight, letting the predictor find the issue that first uses it
+  task automatic write_rate_in_flight(int carrier, int value);
+    pending_field[carrier] = FIELD_RATE;
+    pending_value[carrier] = value;
+    pending_first[carrier] = segment_count[carrier];
+    pending_last[carrier] = -1;
+    pending_write[carrier] = 1;
+    register_write(ADDR_RATE + 7'(carrier), 32'(value));
+    pending_last[carrier] = segment_count[carrier] - output_count[carrier] + ack_outputs[carrier] + 4;
+    rate_now[carrier] = value;
+  endtask
+
+  // Let the rings overflow for a while and note the carriers that moved
+  task automatic overflow_for(int periods, output logic [15:0] moved);
+    int at_start [CARRIERS];
+    int total;
+    at_start = move_count;
+    repeat (periods) begin
+      #(2000.0);
+      total = 0;
+      for (int carrier = 0; carrier < CARRIERS; carrier++) total += move_count[carrier] - at_start[carrier];
+      progress($sformatf("%0d overflow moves so far, each at exactly 64 words", total));
+    end
+    for (int carrier = 0; carrier < CARRIERS; carrier++) moved[carrier] = move_count[carrier] != at_start[carrier];
+  endtask
+
   // Overflow the rings with rates the wheel cannot follow
   task automatic run_overflow();
     logic [31:0] data;
     logic [15:0] moved;
+    logic [15:0] moved_again;
     logic [15:0] steady;
     int total;
     check_predictor("loop_lock");
@@ -1375,26 +1482,25 @@ module trb_tb;
     end
     for (int carrier = 0; carrier < CARRIERS; carrier++) register_write(ADDR_CTRL + 7'(carrier), 32'h1);
     start_streams();
-    #(6000.0);
-    total = 0;
-    moved = '0;
-    for (int carrier = 0; carrier < CARRIERS; carrier++) begin
-      total += move_count[carrier];
-      moved[carrier] = move_count[carrier] != 0;
-    end
-    progress($sformatf("%0d overflow moves seen, carriers %04h", total, moved));
+    overflow_for(4, moved);
+    progress($sformatf("first rates: carriers %04h moved", moved));
     if (moved[11:0] !== 12'hFFF) fail($sformatf("carriers %04h never overflowed at rates below the wheel's", ~moved & 16'h0FFF));
     if (moved[15:14] !== 2'b00) fail("a carrier with enough rate overflowed");
 
+    // Move every steady carrier again at other rates, so that the moves meet the wheel at other phases
+    for (int carrier = 0; carrier < CARRIERS; carrier++) begin
+      if (steady[carrier]) write_rate_in_flight(carrier, 32'h08000 + 32'h1400 * ((5 * carrier) % 16));
+    end
+    overflow_for(4, moved_again);
+    progress($sformatf("second rates: carriers %04h moved", moved_again));
+    if ((moved_again & steady) !== steady) begin
+      fail($sformatf("carriers %04h never overflowed at the second rates", ~moved_again & steady));
+    end
+    moved = moved | moved_again;
+
     // Recover by setting a rate the wheel can follow
-    for (int carrier = 0; carrier < 12; carrier++) begin
-      pending_field[carrier] = FIELD_RATE;
-      pending_value[carrier] = 32'h20000;
-      pending_first[carrier] = segment_count[carrier];
-      pending_last[carrier] = -1;
-      pending_write[carrier] = 1;
-      register_write(ADDR_RATE + 7'(carrier), 32'h20000);
-      pending_last[carrier] = segment_count[carrier] - output_count[carrier] + ack_outputs[carrier] + 4;
+    for (int carrier = 0; carrier < CARRIERS; carrier++) begin
+      if (steady[carrier]) write_rate_in_flight(carrier, 32'h20000);
     end
     register_read(ADDR_OVERFLOW_ALL, data);
     if ((data & {16'h0, steady}) !== {16'h0, moved & steady} || (moved & ~data[15:0]) !== 16'h0) begin
@@ -1459,15 +1565,16 @@ module trb_tb;
 
     // Disable and enable back to back, timed from an output so that the enable meets the last issue's write-backs
     for (int round = 0; round < 3; round++) begin
-      for (int c = 1; c < 8; c += 2) begin
+      for (int c = 0; c < CARRIERS; c++) begin
         int seen;
         seen = output_count[c];
         wait (output_count[c] > seen);
-        core_cycles((c + 8 * round) % 12);
+        core_cycles((5 * c + 7 * round) % 16);
         register_write(ADDR_CTRL + 7'(c), 32'h0);
         enable_carrier(c);
       end
       wait_outputs_each(4, 3000.0);
+      progress($sformatf("quick toggles of every carrier, round %0d", round));
     end
 
     // Writing 1 again to an enabled carrier changes nothing
@@ -1478,8 +1585,13 @@ module trb_tb;
 
   task automatic enable_carrier(int carrier);
     while (register_busy) @(register_busy);
-    draining[carrier].delete();
-    if (check_mode[carrier] == CHECK_PREDICT) draining[carrier] = hypotheses[carrier];
+
+    // Keep draining the old issues when a search is still open, since a carrier without a loop can go on
+    // matching them after an enable
+    if (!search_start[carrier]) begin
+      draining[carrier].delete();
+      if (check_mode[carrier] == CHECK_PREDICT) draining[carrier] = hypotheses[carrier];
+    end
 
     // Bound the written words by the samples sent around the handshake
     search_words_low[carrier] = sent[carrier] / 2 - 4;
@@ -1592,6 +1704,7 @@ module trb_tb;
     case (test_name)
       "workload": watchdog_ns = 40000.0;
       "pipeline_writes", "lane_clocks", "loop_lock": watchdog_ns = 20000.0;
+      "overflow": watchdog_ns = 30000.0;
       default: watchdog_ns = 15000.0;
     endcase
     progress($sformatf("seed %0d, core_clk period %0.5f ns", seed, core_period));

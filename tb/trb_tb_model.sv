@@ -6,7 +6,6 @@ package trb_tb_model_pkg;
 
   typedef struct packed {
     logic [39:0]        phase;
-    logic [15:0]        previous_mu;
     logic [17:0]        rate;
     logic [15:0]        kp;
     logic [15:0]        ki;
@@ -113,7 +112,6 @@ package trb_tb_model_pkg;
     step = longint'(state.rate) + longint'(state.correction);
     if (step < 0) step = 0;
     if (step > 262143) step = 262143;
-    state.previous_mu = state.phase[15:0];
     state.phase = state.phase + 40'(step);
     state.correction = 18'(correction);
     return {state.lock_count == 4'd15, symbol, 16'(y_i), 16'(y_q)};
