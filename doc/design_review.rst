@@ -2,10 +2,10 @@
 TRB design review
 =================
 
-The plan was reviewed before any design work by engineers who had no part in it. They worked concrete cases
-through it by hand, recomputed its budgets and reported only the faults that they could show with a failing case.
+The plan was checked before any design work, independently of its writing. Concrete cases were worked through it
+by hand, its budgets were recomputed, and only the faults that could be shown with a failing case were reported.
 The plan was then fixed for every finding, and each finding is covered by the run or check in its last column.
-Run names are those of the testbench ``trb_tb``.
+Run names are those of the testbench ``trb_tb``, and the other checks are the project's make targets and scripts.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +30,7 @@ Run names are those of the testbench ``trb_tb``.
        unknown 11 cycles later.
      - high
      - Every clock gate's enable includes its domain's synchronized reset.
-     - four-state simulation after reset, ``test=all_resets``
+     - four-state simulation after reset (``scripts/xsim.sh``), ``test=all_resets``
    * - R3
      - With only a registered copy of TREADY, a falling TREADY pops a sample that is not taken, and a rising one
        presents a sample twice. Every stall loses one sample and repeats another.
@@ -44,16 +44,15 @@ Run names are those of the testbench ``trb_tb``.
      - medium
      - Bank select and alignment are merged into one stage at E3, which picks the four samples directly from the
        eight registered words.
-     - SVA in the RTL for write-backs within 20 cycles, ``test=loop_lock``, placed timing at SS
+     - SVA in the RTL for the last write-back at E19, ``test=loop_lock``, timing at SS after ``make place``
    * - R5
      - A pulse on ``rx_rst_n1`` mid-traffic left the writer's lane position and the pair buffers of carriers 1,
        5, 9 and 13 as they were, so carrier 9's sample completed carrier 5's word. A pointer reset could also be
        caught mid-change by the far side's synchronizer.
      - medium
      - A lane clear empties the lane's four pair buffers, drops samples to the next frame bit and sets the
-       carriers' overflow bits. The FIFO side in reset holds its Gray pointer at zero until the far side has seen
-       the clear.
-     - ``test=lane_reset``, ``test=core_reset``
+       carriers' overflow bits. Both sides of the lane FIFO clear at once, as in R17.
+     - ``test=lane_reset``, ``test=core_reset``, ``make formal``
    * - R6
      - After ``reg_ack``, a slow requester loads its next address while ``reg_req`` is still high. A core reset
        then makes the port serve it as a new request, writing a value that was never requested, or never
@@ -67,7 +66,7 @@ Run names are those of the testbench ``trb_tb``.
        read from a block in reset.
      - medium
      - ``reg_ack`` is the ack flop ANDed with the synchronized reset, whose assertion needs no clock.
-     - four-state simulation with ``core_clk`` stopped, ``test=core_reset``
+     - four-state simulation with ``core_clk`` stopped (``scripts/xsim.sh``), ``test=core_reset``
    * - R8
      - With inputs at exactly 125 MS/s and RATE 2.0 the output is exactly 62.5 MS/s, and a window that starts at
        the first input measures 62.3 MS/s. A correct design failed its figure.
@@ -81,7 +80,7 @@ Run names are those of the testbench ``trb_tb``.
      - medium
      - LVT clock cells, ``BUFx12`` with M5 wire RC, SRAM clock pins on the register tree, and the 350 ps split
        between trunk, gates and leaves.
-     - clock report at SS and FF after the tree and on the final layout
+     - clock latency report at SS and FF after the tree, sign-off clocks check on the final layout
    * - R10
      - For m = 41 the three reads covered words 20 to 22, while the check asked only for word 21, so a read could
        meet the write of word 22.
@@ -100,23 +99,26 @@ Run names are those of the testbench ``trb_tb``.
        the core instead of the die.
      - low
      - The die is sized at 1.6:1 from the trial synthesis with scan flops in, and the core is derived from it.
-     - floorplan check in CI
+     - ``make check-floorplan`` in CI
    * - R13
      - With the phase advanced in the slot, the correction of read k was first added in the slot of issue k + 2
        and so set the address of read k + 3, 32 cycles after the read. The model written from the plan had the
        same delay.
      - high
-     - The phase is advanced at E5 of each issue from the held phase, the captured rate and the previous issue's
-       correction, so read k + 2 uses the correction of read k.
-     - the model's recurrence, ``test=loop_lock``, SVA in the RTL for one phase advance per issue
+     - The phase is advanced at E4 of each issue from the held phase, the captured rate and the previous issue's
+       correction, which is written at E19 of that issue and so by E3. The correction of read k reaches the
+       phase read by issue k + 2, written 20 cycles after read k's issue edge when the carrier issues every turn.
+     - the model's recurrence, ``test=loop_lock``, SVA in the RTL for one phase advance per issue and the
+       correction written by E3
    * - R14
      - An overflow move meets the carrier's own slot. The slot reads the oldest word while the writer replaces it,
        and both write the phase in one cycle with no priority.
      - high
-     - The move wins. The slot is a bubble, an advance in that cycle is dropped, and the word is written after
-       the move.
-     - ``test=overflow`` with an overflow in each of the 16 wheel positions, SVA in the RTL for no read and write
-       of one row at one edge
+     - The move wins over the slot, which is a bubble, and the word is written after the move. Moves are held
+       off a carrier from its slot decision until one edge after its phase advance, so a move never meets an
+       advance.
+     - ``test=overflow`` with an overflow in each of the 16 wheel positions and each move predicted from the
+       advanced instant, SVA in the RTL for no read and write of one row at one edge
    * - R15
      - A request acknowledged just before a core reset is served again after it, while the requester has moved
        on, and its next request takes the repeated request's acknowledge.
@@ -134,6 +136,9 @@ Run names are those of the testbench ``trb_tb``.
      - After a lane reset the core side could read a stale FIFO entry as a new sample, because the write pointer's
        zero and the clear indication cross in separate synchronizers.
      - medium
-     - Each side freezes its pointer, both pointers go to zero only when both sides have stopped, and a side
-       resumes only after it sees the far pointer at zero.
-     - ``test=lane_reset``, formal proof of the lane FIFO clear in ``tests/formal``
+     - Either reset clears both sides of the FIFO at once, asynchronously, each side through reset synchronizers
+       in its own clock fed from both resets. The pointer synchronizers' first stages are held at zero, so no
+       clear has to cross a synchronizer before the pointers go to zero. It needs one clean edge of each clock
+       inside the reset.
+     - ``test=lane_reset``, ``make formal`` (``tests/formal/lane_fifo.sby``), which fails on a copy whose write
+       side the core reset does not clear

@@ -41,8 +41,8 @@ scan chain lengths                        scan insertion, checked by the scan sh
 Pins
 ====
 
-The outline is a 1.6:1 rectangle, long east-west. The port budgets assume that the channelizer sits beside the
-north edge and the equalizer beside the south edge.
+The outline is a 1.6:1 rectangle, long east-west, 189.216 by 118.260 um. The port budgets assume that the
+channelizer sits beside the north edge and the equalizer beside the south edge.
 
 =====  ====================================================================================================
 Edge   Pins
@@ -74,10 +74,11 @@ arrive center-aligned with its data, each bit valid from 350 ps before to 350 ps
 The other port budgets are in *TRB interface*, section Ports.
 
 Every reset is active low, asserted asynchronously and released inside the block through a two-flop synchronizer.
-The chip must hold each reset for at least 8 cycles of every clock that it clears, with those clocks running. A
-requester on the register port that has seen ``reg_ack`` must lower ``reg_req`` before ``core_rst_n`` is
-released, so the chip's reset controller must allow for the requester's response time. The resets can be
-asserted and released in any order. During ``shift`` every reset is held inactive at its pin.
+The chip must hold each reset for at least four cycles of the slowest clock that it clears, with those clocks
+running: 8 ns for ``core_rst_n`` and each ``rx_rst_n<n>``, and 5 ns for ``fabric_rst_n``. A requester on the
+register port that has seen ``reg_ack`` must lower ``reg_req`` before ``core_rst_n`` is released, so the chip's
+reset controller must allow for the requester's response time. The resets can be asserted and released in any
+order. During ``shift`` every reset is held inactive at its pin.
 
 Power
 =====

@@ -12,8 +12,8 @@ Ports
 =====
 
 The budgets inside the block are the period, less its 3% setup uncertainty and the outside delay, counted from the
-mean clock arrival at the port registers. Lane ports exist for n = 0 to 3. In ``shift`` every input and output delay is at most 40% of the 5 ns
-period, and ``scan_en`` is 0 in ``func``.
+mean clock arrival at the port registers. Lane ports exist for n = 0 to 3. In ``shift`` every input and output
+delay is at most 40% of the 5 ns period, and ``scan_en`` is 0 in ``func``.
 
 ============================  ===  =====  ===========================  ====  ==========================================
 Port                          Dir  Width  Clock                        Edge  Timing budget
@@ -60,12 +60,14 @@ Lanes
 A sample is complex, with 16-bit two's complement I and Q, and is written {I[15:0], Q[15:0]} with I high. Lane n
 carries carriers n, n+4, n+8 and n+12 in that order, repeating, one sample per ``rx_clk<n>`` cycle at 500 MS/s.
 I is sampled on the rising edge and Q on the following falling edge, with the clock center-aligned to the data.
-``rx_frame<n>`` is 1 on both edges of carrier n's sample and 0 on every other edge. A sample whose two frame
-values differ is outside this specification.
+``rx_frame<n>`` is 1 on both edges of carrier n's sample and 0 on every other edge. The block takes a sample as a
+frame sample only when ``rx_frame<n>`` was 1 on both its edges.
 
 The block numbers the samples of a lane by position. A sample with frame 1 is position 0 (carrier n), and each
 following sample takes the next position (n+4, n+8, n+12, then n again). A frame of 1 always restarts the count at
-position 0. After a reset or a lane clear, samples are dropped until the first sample with frame 1.
+position 0. After a reset or a lane clear, samples are dropped until the first sample with frame 1. Each lane
+crosses into ``core_clk`` through an 8-entry FIFO, and a sample offered while it is full is dropped. At the
+specified rates the FIFO never fills.
 
 Sample stream
 =============
@@ -82,10 +84,11 @@ Signal                 Content
 ``m_axis_tsymbol``     1 for the on-time sample of a symbol, 0 for the mid-symbol one
 =====================  =============================================================
 
-Each issue of a carrier produces exactly one beat, and a carrier's beats leave in the order of its issues. The
-mix of carriers in the stream depends on when their samples arrive, so a checker compares each carrier's sequence
-on its own. ``m_axis_tvalid`` is 0 from the moment ``core_rst_n`` is asserted, and a beat that was offered and not
-taken then is withdrawn.
+Each issue of a carrier produces exactly one beat, and a carrier's beats leave in the order of its issues. A result
+moves from the output queue to the port registers whenever they have room, so while ``m_axis_tready`` is high the
+queued beats leave one per cycle. The mix of carriers in the stream depends on when their samples arrive, so a
+checker compares each carrier's sequence on its own. ``m_axis_tvalid`` is 0 from the moment ``core_rst_n`` is
+asserted, and a beat that was offered and not taken then is withdrawn.
 
 Register port
 =============
@@ -94,19 +97,23 @@ The port is unclocked and uses a four-phase handshake with bundled data.
 
 1. You set ``reg_we``, ``reg_addr`` and ``reg_wdata`` and then raise ``reg_req``.
 2. The block samples ``reg_req`` through a two-flop synchronizer, performs the access once, drives ``reg_rdata``
-   for a read and raises ``reg_ack``.
+   and raises ``reg_ack``.
 3. You lower ``reg_req``.
 4. The block lowers ``reg_ack``. You start the next request only after ``reg_ack`` is low.
 
-The bundled signals must be stable from before ``reg_req`` rises until after ``reg_req`` falls. ``reg_rdata`` is
-valid while ``reg_ack`` is high after a read, and carries no defined value after a write. ``reg_ack`` rises at
-least two ``core_clk`` cycles after ``reg_req``, and a CTRL write may wait up to 21 more cycles (see Concurrent
-requests).
+The bundled signals must be stable from before ``reg_req`` rises until after ``reg_req`` falls. ``reg_rdata`` holds
+the addressed register's value at the start of each access, which for a write is the value before the write. It is
+valid while ``reg_ack`` is high and is kept until the next access starts or a core reset. ``reg_ack`` rises at
+least two ``core_clk`` cycles after ``reg_req``. A write is applied at the ``core_clk`` edge that raises
+``reg_ack``. A CTRL write may wait up to 21 more cycles, because its acknowledge rises only after the carrier's
+last write-back (see Concurrent requests).
 
 ``reg_ack`` is the ack flop ANDed with the synchronized core reset, so it goes low as soon as ``core_rst_n`` is
 asserted, even while ``core_clk`` is stopped. A request that is still high when the reset ends is served once, as
-a new request. A requester that has seen ``reg_ack`` must lower ``reg_req`` before ``core_rst_n`` is released.
-Every write is idempotent, so a request served again after a reset does no harm.
+a new request. When ``core_rst_n`` rises between two edges, such a request (other than a CTRL write) is
+acknowledged at the fifth ``core_clk`` edge after the release: two edges for the reset synchronizer, two for the
+request synchronizer and one for the access. A requester that has seen ``reg_ack`` must lower ``reg_req`` before
+``core_rst_n`` is released. Every write is idempotent, so a request served again after a reset does no harm.
 
 Register map
 ============
@@ -130,8 +137,9 @@ Address   Name                  Bits    Access  Reset       Content
 0x53      ``ID``                [31:0]  ro      0x54524201  block identifier
 ========  ====================  ======  ======  ==========  =============================================
 
-A RATE, KP, KI or LOCK_THRESHOLD write is applied in one cycle. An issue uses the RATE, KP and KI values that the
-registers hold in the cycle of its slot.
+A RATE, KP, KI or LOCK_THRESHOLD write is applied in one cycle. An issue uses the RATE, KP and KI values held in
+the cycle after its issue edge E0 (see Issue), so a write applied at E0 is used by that issue. An on-time output
+compares its error with the LOCK_THRESHOLD held in the cycle between E15 and E16 of its issue.
 
 Formats and formulas
 ====================
@@ -175,13 +183,15 @@ odd     even half of j         odd of j       even of j + 1  odd of j + 1
 ======  =====================  =============  =============  =====================
 
 The wheel's slot counter runs 0 to 15, one step per ``core_clk`` cycle, and carrier c is considered in the cycle
-whose slot is c. It issues in that cycle when all of these hold, and otherwise the slot is a bubble:
+whose slot is c. The edges of an issue are numbered from E0, the ``core_clk`` edge that registers it, and the
+wheel samples the carrier's m and W_c two edges before E0. The carrier issues when all of these hold, and
+otherwise the slot is a bubble:
 
 * ``CTRL[c]`` bit 0 is 1,
 * word j + 1 is committed, that is ((W_c - j - 2) mod 2048) < 1024,
 * an output credit is free,
-* no overflow move for this carrier happens in this cycle,
-* no CTRL write to this carrier is being applied in this cycle.
+* no move of this carrier lands at E0 or at either of the two edges before it,
+* no CTRL write to this carrier is waiting.
 
 Phase advance
 -------------
@@ -192,8 +202,10 @@ Issue k of a carrier reads and interpolates at P(k). The phase of its next issue
    P(k+1)    = (P(k) + step(k)) mod 2^28
 
 rate(k) is the carrier's RATE captured at issue k (u2.16), and c(k-1) is the correction of the carrier's previous
-issue (s2.16, 18 bits), which is 0 for the first issue after a reset or an enable. The correction c(k) of issue
-k therefore steers the read of issue k + 2.
+issue (s2.16, 18 bits), which is 0 for the first issue after a reset or an enable. P(k+1) is written at E4 of
+issue k, and c(k) is written at E19 of issue k. The correction c(k) of issue k therefore steers the read of issue
+k + 2, through the phase written at E4 of issue k + 1. When the carrier issues in consecutive turns of the wheel,
+that is 20 cycles after the issue edge of read k.
 
 Overflow and moves
 ------------------
@@ -206,8 +218,14 @@ read as a signed 11-bit number.
 * A disabled carrier with D >= 34 is moved silently. m := 2 (W_c - 32) mod 4096 and mu := 0, and neither the
   overflow bit nor the lock counter changes.
 
-The move takes effect before the word is written, which happens in a later cycle. A disabled carrier's window
-therefore stays 33 words behind the writer once its ring holds that much data.
+The move takes effect before the word is written, which happens in a later cycle. A move never meets a phase
+advance. Moves are held off a carrier from its slot decision until one edge after its phase advance at E4, and
+while a CTRL write to it waits, so an issue defers a move by up to 7 cycles and the word waits with it. Because the
+check is made before every word, an overflow move always starts from the advanced instant at D = 64, and the
+carrier's next issue reads at m = 2 (W_c - 32) = 2 (m >> 1) + 62, with mu kept.
+
+A disabled carrier is moved as soon as the even half of its next word arrives, ahead of that word's write. Its
+window therefore stays 33 words behind the writer once its ring holds that much data.
 
 A lane clear, caused by ``rx_rst_n<n>``, empties the pair buffers of the lane's four carriers (the even sample is
 discarded and W_c is unchanged), drops the lane's samples until the next frame bit and sets those four carriers'
@@ -218,13 +236,15 @@ Enable and disable
 
 Writing ``CTRL[c]`` bit 0 from 0 to 1 clears the carrier's mu, integrator, stored correction, history p and h,
 symbol toggle and lock counter, and keeps m. The next output is on-time. Writing 0 stops issues from the next
-slot, and issues already in the pipeline complete with their outputs and write-backs.
+slot, and issues already in the pipeline complete with their outputs and write-backs before ``reg_ack`` rises.
+While ``m_axis_tready`` stays high, no beat of the carrier follows the acknowledge.
 
 Farrow interpolator
 -------------------
 
 I and Q are interpolated separately with the same formulas. The inputs are xm1 = x(m-1), x0 = x(m), x1 = x(m+1),
-x2 = x(m+2) (signed 16 bits) and mu (unsigned, 0 to 65535). With ``FARROW_ORDER`` = 3 (cubic Lagrange)::
+x2 = x(m+2) (signed 16 bits) and mu (unsigned, 0 to 65535). The block is built with ``FARROW_ORDER`` = 2 unless
+the parameter is set otherwise. With ``FARROW_ORDER`` = 3 (cubic Lagrange)::
 
    a3  = -xm1 + 3*x0 - 3*x1 + x2
    a2  = 3*xm1 - 6*x0 + 3*x1
@@ -260,14 +280,17 @@ for every issue k, with kp and ki (unsigned 16 bits) captured at the issue and i
 
 The lock counter lc (4 bits) changes at every on-time output. It becomes min(lc + 1, 15) when abs(e) is below
 ``LOCK_THRESHOLD`` and 0 otherwise, with abs(e) formed at 17 bits. The lock bit is lc = 15. The counter is cleared
-by a reset, an enable and an enabled carrier's overflow move.
+by a reset, an enable and an enabled carrier's overflow move. The correction of every output, and the integrator
+and lock counter of an on-time output, are written at E19 of its issue.
 
 Feedthrough
 ===========
 
 ``ft_out_data`` and ``ft_out_ctrl`` equal ``ft_in_data`` and ``ft_in_ctrl`` delayed by exactly two rising edges of
-``fabric_clk``. During ``fabric_rst_n``, ``ft_out_ctrl`` is 0 and the control bits of both stages are cleared.
-The data bits are not reset.
+``fabric_clk``. While ``fabric_rst_n`` is low, ``ft_out_ctrl`` is 0 at once, without a clock edge, and the control
+bits of both stages are cleared. The data bits are not reset, and ``ft_out_data`` holds its last value. From the
+fourth rising edge of ``fabric_clk`` after ``fabric_rst_n`` rises, both outputs again follow the inputs two edges
+later.
 
 Resets
 ======
@@ -282,13 +305,23 @@ Reset              Effect at the ports
                    state return to their reset values, every lane FIFO is emptied and lane samples
                    are dropped.
 ``rx_rst_n<n>``    lane n's samples are dropped, then lane n is cleared as in Overflow and moves
-``fabric_rst_n``   ``ft_out_ctrl`` low, ``ft_out_data`` not reset
+``fabric_rst_n``   ``ft_out_ctrl`` low at once, ``ft_out_data`` holding its last value
 =================  ===============================================================================
 
-Each reset must be held for at least 8 cycles of every clock whose logic it clears: ``core_rst_n`` for
-``core_clk`` and every ``rx_clk``, ``rx_rst_n<n>`` for ``rx_clk<n>`` and ``core_clk``, and ``fabric_rst_n`` for
-``fabric_clk``. The figure is derived in *TRB timing-recovery elastic sample buffer*, section Resets. A reset may
-lose samples but never creates one.
+Each reset must be held for at least four cycles of the slowest clock whose logic it clears, with every clock
+running. The derivation is in *TRB timing-recovery elastic sample buffer*, section Resets.
+
+=================  ==================================  =========  ===========
+Reset              Clocks that it clears               ``func``   ``shift``
+=================  ==================================  =========  ===========
+``core_rst_n``     ``core_clk`` and every ``rx_clk``   8 ns       20 ns
+``rx_rst_n<n>``    ``rx_clk<n>`` and ``core_clk``      8 ns       20 ns
+``fabric_rst_n``   ``fabric_clk``                      5 ns       20 ns
+=================  ==================================  =========  ===========
+
+``core_rst_n`` must also last until a requester that has seen ``reg_ack`` has lowered ``reg_req``. When
+``rx_rst_n<n>`` rises between two edges, the first sample that lane n can accept is the one whose I is captured at
+the third rising edge of ``rx_clk<n>`` after the release. A reset may lose samples but never creates one.
 
 Concurrent requests
 ===================
@@ -304,32 +337,38 @@ Concurrent requests
        which is the next to be written. Word W_c takes the row of word W_c - 64, and the overflow check moves
        the window off that row before the word is written.
    * - two or more lanes on one bank in one cycle
-     - A rotating priority picks one, and the others wait in their lane FIFOs. Each bank takes at most one write
-       per cycle, and the order of words within a carrier is kept. The order between lanes is free.
+     - One rotating priority, advancing every cycle, picks one, and the others wait in their word queues and
+       lane FIFOs. Each bank takes at most one write per cycle, and the order of words within a carrier is kept.
+       The order between lanes is free.
    * - a RATE, KP or KI write and an issue of that carrier
-     - The issue uses the value held in the cycle of its slot, and the write takes effect from the carrier's
-       next issue.
+     - The issue uses the value held in the cycle after its E0. A write applied at E0 or before is used by this
+       issue, and a later one from the carrier's next issue.
+   * - a LOCK_THRESHOLD write and an on-time output in flight
+     - The output's lock comparison uses the value held in the cycle between E15 and E16 of its issue.
    * - a CTRL write and a carrier in flight
-     - The write waits, with ``reg_ack`` low, until no issue of the carrier is between E0 and its last
-       write-back at E20, and it is applied in a cycle in which the carrier does not issue. The wait is at most
+     - The write waits, with ``reg_ack`` low, until the carrier's last issue has written back at E19. It is
+       applied, and ``reg_ack`` rises, at a later edge at which the carrier does not issue. The wait is at most
        21 cycles, and the write never meets a write-back.
    * - an overflow move and the carrier's slot or phase advance
-     - The move wins. The slot is a bubble and the advance in that cycle is dropped.
-   * - an overflow move and an enable of the same carrier
-     - Both take effect. The move sets m and the enable clears the fields it lists.
+     - A move never meets an advance, because it is held off from the slot decision until one edge after the
+       advance. A move that lands at E0 or at either of the two edges before it makes the slot a bubble.
+   * - an overflow move and a CTRL write of the same carrier
+     - The move waits until the write is applied, and is then made by the rule for the carrier's new state.
    * - a W1C write and a new overflow of one bit
      - The bit stays set.
    * - a register read and a status update
-     - The read returns the value before or after the update, and the order is free.
+     - The read returns the value held at the edge that starts the access. Whether that is before or after an
+       update near that edge is free.
    * - a register request and ``core_rst_n``
-     - ``reg_ack`` falls at once. An unacknowledged request still high at release is served once. A requester
-       that has seen ``reg_ack`` lowers ``reg_req`` before release, so nothing is served twice.
+     - ``reg_ack`` falls at once. An unacknowledged request still high at release is served once, at the fifth
+       edge after a release between two edges. A requester that has seen ``reg_ack`` lowers ``reg_req`` before
+       release, so nothing is served twice.
    * - ``rx_rst_n<n>`` and lane n's traffic
      - The lane's samples in flight are lost, its four carriers' overflow bits are set and no sample reaches
        another carrier's ring. Other lanes are not affected.
    * - ``rx_rst_n<n>`` overlapping ``core_rst_n``
      - A lane reset that ends after the core reset clears the lane and sets its carriers' overflow bits. One
-       that ends before leaves them clear. When the two end within a few cycles of each other, either outcome
-       is correct, so read ``STATUS`` after the resets rather than predicting it.
+       that ends before, or at the same time, leaves them clear. When the two end within a few cycles of each
+       other, either outcome is correct, so read ``STATUS`` after the resets rather than predicting it.
    * - a beat offered and ``core_rst_n``
      - ``m_axis_tvalid`` falls and the beat is withdrawn.

@@ -24,7 +24,7 @@ synthesis buffers included.
 Both are above the planned 48,000 placed cells, so the piecewise-parabolic interpolator was chosen
 because it comes nearer. It keeps the throughput and the pipeline latency, since the order-2
 Farrow pads its spare stage. Placement removes the 6,245 synthesis buffers, and the placed design
-at order 2 has 57,276 cells without taps and fill (``runs/placement.rst``).
+at order 2 has 57,276 cells without taps and fill (see the placement record in this folder).
 
 Most of the excess over the plan comes from the timing loop, whose per-carrier state, hand-split
 multipliers and pipeline registers take about 31,600 cells at order 2 (34,800 at order 3) in a
