@@ -1,0 +1,54 @@
+Runs
+====
+
+One row per run that reached a stage. Setup and hold are func at SS (setup) and FF (hold); a dash marks a figure
+that the stage does not give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - GR overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - trial synthesis, order 3
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 11,010
+     - Trial synthesis and the Farrow order
+   * - trial synthesis, order 2
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 10,421
+     - Trial synthesis and the Farrow order
+   * - first placement, order 2
+     - placement, ideal clocks
+     - -100.4
+     - -480.2
+     - --
+     - 0 (trial global route)
+     - --
+     - 8,931
+     - Placement at the real clock
+   * - first full pass
+     - GDS and sign-off
+     - -132.7
+     - -21,140
+     - -30.0
+     - 0
+     - 115
+     - 9,784
+     - First full pass to GDS
