@@ -8,11 +8,12 @@ export FLOW_HOME
 SIGNOFF_CONFIG := signoff/trb.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci cases bench function mutants formal early
+.PHONY: all ci cases bench function mutants formal early signoff
 
 all: place
 
 include flow/stages.mk
+include flow/backend.mk
 
 # Regenerate the bench's cases from the reference model
 cases:
@@ -24,7 +25,7 @@ bench:
 
 # Bench, mutants and coverage through the sign-off command
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 6 --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(SIGNOFF_OUT)/function
 
 # Lane FIFO clear proof
 formal:
@@ -44,3 +45,15 @@ ci:
 	tail -n 25 build/ci/function.log; tail -n 40 build/ci/flow.log; \
 	echo "ci: function exit $$function_status, flow exit $$flow_status"; \
 	test $$function_status -eq 0 -a $$flow_status -eq 0
+
+# Whole sign-off: the level from a clean build to GDS, the sign-off command and the project's own checks
+signoff:
+	$(MAKE) --no-print-directory finish
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT)/trb || status=1; \
+	GATE_DB=$(FLOW_BUILD)/6_final.odb $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/gate_final.log flow/scripts/gate.tcl || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	scripts/xsim.sh --out build/xsim || status=1; \
+	scripts/scan_shift.sh $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/scan_chains.json --out build/scan || status=1; \
+	echo "signoff: own checks and sign-off exit $$status"; \
+	exit $$status

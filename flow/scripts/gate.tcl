@@ -77,5 +77,24 @@ foreach name {VDD VSS} {
     verdict grid:$name $ok [expr {$ok ? "connected" : $message}]
 }
 
+# Check the SLVT share of standard cells, taps and fill aside
+set counted 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} {
+        continue
+    }
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+        continue
+    }
+    incr counted
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt
+    }
+}
+set share [expr {$counted ? 100.0 * $slvt / $counted : 100.0}]
+verdict slvt_share [expr {$counted > 0 && $share <= 25.0}] [format "%d of %d cells SLVT (%.1f%%, limit 25%%)" $slvt $counted $share]
+
 puts "gate: $failures failed"
 exit [expr {$failures > 0}]

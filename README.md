@@ -47,7 +47,7 @@ KLayout's Python module (`$PYTHON_EXE`) and Python 3 with NumPy. Nothing is fetc
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: runs `make ci` |
-| `make ci` | `signoff run signoff/trb.toml --only lock,design,bench,mutants` beside the flow through placement, the placement gate, the floorplan check and `signoff run --early` on the placed database |
+| `make ci` | `signoff run signoff/trb.toml --only lock,design,bench,coverage,mutants` beside the flow through placement, the placement gate, the floorplan check and `signoff run --early` on the placed database |
 | `make bench` | the 12 bench runs through `signoff run --only lock,design,bench` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make formal` | the lane FIFO clear proof (about 7 minutes) |
