@@ -8,15 +8,16 @@ module trb_carry_save_multiplier #(
   parameter int          ADDENDS = 0,
   parameter int          ADD_SHIFT = 0,
   parameter logic [63:0] CONSTANT = '0,
-  parameter int          WIDTH = A_WIDTH + 2 * DIGITS
+  parameter int          WIDTH = A_WIDTH + 2 * DIGITS,
+  parameter int          GROUPS = 1
 ) (
   input  logic [PRODUCTS-1:0][A_WIDTH-1:0]                            a,
   input  logic [PRODUCTS-1:0][DIGITS-1:0]                             one,
   input  logic [PRODUCTS-1:0][DIGITS-1:0]                             two,
   input  logic [PRODUCTS-1:0][DIGITS-1:0]                             negative,
   input  logic [(ADDENDS > 0 ? ADDENDS : 1)-1:0][WIDTH-ADD_SHIFT-1:0] addend,
-  output logic [WIDTH-1:0]                                            sum,
-  output logic [WIDTH-1:0]                                            carry
+  output logic [GROUPS-1:0][WIDTH-1:0]                                sum,
+  output logic [GROUPS-1:0][WIDTH-1:0]                                carry
 );
 
   localparam int EXTENDED = A_SIGNED ? A_WIDTH : A_WIDTH + 1;
@@ -88,13 +89,36 @@ module trb_carry_save_multiplier #(
     assign rows[ROWS-1] = OFFSET[WIDTH-1:0];
   end
 
-  trb_carry_save_tree #(
-    .ROWS(ROWS),
-    .WIDTH(WIDTH)
-  ) u_tree (
-    .rows(rows),
-    .sum(sum),
-    .carry(carry)
-  );
+  // Reduce all rows to one pair, or the lower and upper rows to a pair each for a register between
+  if (GROUPS == 1) begin : g_whole
+    trb_carry_save_tree #(
+      .ROWS(ROWS),
+      .WIDTH(WIDTH)
+    ) u_tree (
+      .rows(rows),
+      .sum(sum),
+      .carry(carry)
+    );
+  end else begin : g_halves
+    localparam int LOWER = (ROWS + 1) / 2;
+
+    trb_carry_save_tree #(
+      .ROWS(LOWER),
+      .WIDTH(WIDTH)
+    ) u_lower (
+      .rows(rows[LOWER-1:0]),
+      .sum(sum[0]),
+      .carry(carry[0])
+    );
+
+    trb_carry_save_tree #(
+      .ROWS(ROWS - LOWER),
+      .WIDTH(WIDTH)
+    ) u_upper (
+      .rows(rows[ROWS-1:LOWER]),
+      .sum(sum[1]),
+      .carry(carry[1])
+    );
+  end
 
 endmodule

@@ -19,6 +19,9 @@ module trb_farrow #(
   logic [8:0]              second_one;
   logic [8:0]              second_two;
   logic [8:0]              second_negative;
+  logic [8:0]              second_one_e5;
+  logic [8:0]              second_two_e5;
+  logic [8:0]              second_negative_e5;
   logic [8:0]              second_one_e6;
   logic [8:0]              second_two_e6;
   logic [8:0]              second_negative_e6;
@@ -26,23 +29,45 @@ module trb_farrow #(
   logic [THIRD_DIGITS-1:0] third_two_e8;
   logic [THIRD_DIGITS-1:0] third_negative_e8;
 
-  // Recode mu a cycle ahead of each Horner stage
-  trb_booth_recoder #(
-    .B_WIDTH(16),
-    .B_SIGNED(1'b0)
-  ) u_second_recoder (
-    .b(mu_e5),
-    .one(second_one),
-    .two(second_two),
-    .negative(second_negative)
-  );
-
+  // Carry mu to the Horner stages
   always_ff @(posedge clk) begin
     mu_e4 <= mu;
     mu_e5 <= mu_e4;
-    second_one_e6 <= second_one;
-    second_two_e6 <= second_two;
-    second_negative_e6 <= second_negative;
+  end
+
+  // Recode mu a cycle ahead of the second Horner stage, which the parabolic form starts at E5
+  if (FARROW_ORDER == 3) begin : g_second_late
+    trb_booth_recoder #(
+      .B_WIDTH(16),
+      .B_SIGNED(1'b0)
+    ) u_second_recoder (
+      .b(mu_e5),
+      .one(second_one),
+      .two(second_two),
+      .negative(second_negative)
+    );
+
+    always_ff @(posedge clk) begin
+      second_one_e6 <= second_one;
+      second_two_e6 <= second_two;
+      second_negative_e6 <= second_negative;
+    end
+  end else begin : g_second_early
+    trb_booth_recoder #(
+      .B_WIDTH(16),
+      .B_SIGNED(1'b0)
+    ) u_second_recoder (
+      .b(mu_e4),
+      .one(second_one),
+      .two(second_two),
+      .negative(second_negative)
+    );
+
+    always_ff @(posedge clk) begin
+      second_one_e5 <= second_one;
+      second_two_e5 <= second_two;
+      second_negative_e5 <= second_negative;
+    end
   end
 
   // Recode mu for the first stage, which only the cubic has
@@ -317,8 +342,6 @@ module trb_farrow #(
       logic [18:0] a1_carry_e4;
       logic [17:0] a2_e5;
       logic [18:0] a1_e5;
-      logic [17:0] a2_e6;
-      logic [18:0] a1_e6;
       logic [19:0] h1_e8;
 
       // Compute a2 = x(m-1) - x(m) - x(m+1) + x(m+2) in carry-save form
@@ -347,7 +370,7 @@ module trb_farrow #(
         .carry(a1_carry)
       );
 
-      // Register and resolve the coefficients, padding to the cubic latency
+      // Register and resolve the coefficients
       always_ff @(posedge clk) begin
         a2_sum_e4 <= a2_sum;
         a2_carry_e4 <= a2_carry;
@@ -355,25 +378,24 @@ module trb_farrow #(
         a1_carry_e4 <= a1_carry;
         a2_e5 <= a2_sum_e4 + a2_carry_e4;
         a1_e5 <= a1_sum_e4 + a1_carry_e4;
-        a2_e6 <= a2_e5;
-        a1_e6 <= a1_e5;
       end
 
-      // Compute h1 = a1 + a2 mu
+      // Compute h1 = a1 + a2 mu in three cycles, E5 to E8, so the latency matches the cubic form
       trb_multiply_add #(
         .A_WIDTH(18),
         .DIGITS(9),
         .ADDENDS(1),
         .SHIFT(16),
         .ROUND(64'd0),
-        .OUT_WIDTH(20)
+        .OUT_WIDTH(20),
+        .STAGES(3)
       ) u_second (
         .clk(clk),
-        .a(a2_e6),
-        .one(second_one_e6),
-        .two(second_two_e6),
-        .negative(second_negative_e6),
-        .addend({a1_e6[18], a1_e6}),
+        .a(a2_e5),
+        .one(second_one_e5),
+        .two(second_two_e5),
+        .negative(second_negative_e5),
+        .addend({a1_e5[18], a1_e5}),
         .result(h1_e8)
       );
 

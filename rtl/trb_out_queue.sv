@@ -20,33 +20,43 @@ module trb_out_queue (
   localparam int DEPTH = 32;
   localparam int CREDITS = 34;
 
-  // Queue entries {symbol, carrier, data}
-  logic [36:0] entry [DEPTH];
+  // Queue entries {symbol, carrier, data}, the oldest in entry 0
+  logic [36:0]      incoming;
+  logic [36:0]      entry [DEPTH+1];
+  logic [DEPTH-1:0] filled;
+  logic [DEPTH-1:0] filled_above;
+  logic [DEPTH-1:0] filled_below;
+  logic [DEPTH-1:0] tail;
   logic [DEPTH-1:0] entry_load;
   logic [DEPTH-1:0] entry_clk;
-  logic [4:0]  write_ptr;
-  logic [4:0]  read_ptr;
-  logic [5:0]  count;
-  logic [36:0] head;
-  logic        pop;
+  logic             pop;
 
   // Skid entries, the first drives the port
-  logic [36:0] skid_first;
-  logic [36:0] skid_second;
-  logic        first_valid;
-  logic        second_valid;
-  logic        beat;
-  logic        beat_q;
+  logic [36:0]      skid_first;
+  logic [36:0]      skid_second;
+  logic             first_valid;
+  logic             second_valid;
+  logic             room;
+  logic             beat;
+  logic             beat_q;
 
   // Output credits
-  logic [5:0]  credits;
+  logic [5:0]       credits;
 
-  // Write each entry under its own clock gate
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      entry_load[i] = out_valid & (write_ptr == 5'(i));
-    end
-  end
+  // Move the oldest entry into the skid buffer while it has room, whatever TREADY does
+  assign incoming = {out_symbol, out_carrier, out_data};
+  assign room = ~(first_valid & second_valid);
+  assign pop = filled[0] & room;
+
+  // Find the entry that a new result goes to: the first empty one, or the last full one during a pop
+  assign filled_above = {1'b0, filled[DEPTH-1:1]};
+  assign filled_below = {filled[DEPTH-2:0], 1'b1};
+  assign tail = pop ? (filled & ~filled_above) : (~filled & filled_below);
+
+  // Shift the entries toward entry 0 at each pop, so that the skid buffer loads from one register
+  // and no read mux spans the queue. Each entry has its own clock gate.
+  assign entry[DEPTH] = '0;
+  assign entry_load = ({DEPTH{pop}} & filled_above) | ({DEPTH{out_valid}} & tail);
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     trb_clock_gate u_gate (
@@ -59,30 +69,18 @@ module trb_out_queue (
     logic [36:0] held;
 
     always_ff @(posedge entry_clk[i]) begin
-      held <= {out_symbol, out_carrier, out_data};
+      held <= filled_above[i] ? entry[i+1] : incoming;
     end
 
     assign entry[i] = held;
   end
 
-  // Move the head into the skid buffer while it has room, whatever TREADY does
-  assign head = entry[read_ptr];
-  assign pop = (count != 6'd0) & ~(first_valid & second_valid);
-
-  // Advance the queue pointers
+  // Track the filled entries as a thermometer code
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_ptr <= '0;
-      read_ptr <= '0;
-      count <= '0;
+      filled <= '0;
     end else begin
-      if (out_valid) begin
-        write_ptr <= write_ptr + 5'd1;
-      end
-      if (pop) begin
-        read_ptr <= read_ptr + 5'd1;
-      end
-      count <= count + 6'(out_valid) - 6'(pop);
+      filled <= (pop ? filled_above : filled) | ({DEPTH{out_valid}} & tail);
     end
   end
 
@@ -101,17 +99,20 @@ module trb_out_queue (
     end
   end
 
-  // Load the first entry when it leaves or is empty, the second when only the first is full.
-  // These use enable muxes and no clock gate, because TREADY arrives late in the cycle.
+  // Load the first entry when it leaves or is empty and a result waits, the second when only the
+  // first is full. These use enable muxes and no clock gate, because TREADY arrives late in the cycle.
+  // The carrier and symbol bits are reset, so the idle stream shows no unknown sideband after a reset.
   always_ff @(posedge clk) begin
-    if (m_axis_tready || !first_valid) begin
-      skid_first <= second_valid ? skid_second : head;
+    if (!rst_n) begin
+      skid_first[36:32] <= '0;
+    end else if ((m_axis_tready || !first_valid) && (second_valid || pop)) begin
+      skid_first <= second_valid ? skid_second : entry[0];
     end
   end
 
   always_ff @(posedge clk) begin
     if (first_valid && !second_valid) begin
-      skid_second <= head;
+      skid_second <= entry[0];
     end
   end
 
@@ -134,12 +135,13 @@ module trb_out_queue (
 
   assign credit_ok = credits > 6'(issue_valid);
 
-  // Check the credits and the pointers
+  // Check the credits
   assert property (@(posedge clk) disable iff (!rst_n) credits <= 6'(CREDITS));
   assert property (@(posedge clk) disable iff (!rst_n) issue_valid -> credits != 6'd0);
-  assert property (@(posedge clk) disable iff (!rst_n) count <= 6'(DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_n) 5'(write_ptr - read_ptr) == count[4:0]);
-  assert property (@(posedge clk) disable iff (!rst_n) !(out_valid && count == 6'(DEPTH) && !pop));
+
+  // Check the thermometer code, and that the queue never overflows
+  assert property (@(posedge clk) disable iff (!rst_n) (filled & (filled + 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n) !(out_valid && filled[DEPTH-1] && !pop));
   assert property (@(posedge clk) disable iff (!rst_n) second_valid -> first_valid);
 
 endmodule

@@ -37,14 +37,13 @@ module trb_ring_writer (
   logic [15:0] even_load;
   logic [15:0] even_clk;
 
-  // Two-entry word queue per lane
-  logic [7:0]  entry_valid;
-  logic [1:0]  entry_pos [4][2];
-  logic [63:0] entry_data [4][2];
-  logic [3:0]  entry_load [2];
-  logic [3:0]  entry_clk [2];
-  logic [3:0]  read_ptr;
-  logic [3:0]  write_ptr;
+  // Two-entry word queue per lane, the older word at the head
+  logic [63:0] pair_word [4];
+  logic [3:0]  back_valid;
+  logic [3:0]  head_load;
+  logic [3:0]  back_load;
+  logic [3:0]  head_clk;
+  logic [3:0]  back_clk;
   logic [3:0]  moved;
 
   // Grant history per lane
@@ -57,8 +56,9 @@ module trb_ring_writer (
   logic [10:0] words [16];
   logic [15:0] need_move;
   logic [2:0]  write_bank [16];
-  logic [10:0] distance [16];
-  logic [43:0] write_distance;
+  logic [10:0] lag [16];
+  logic [15:0] below_limit;
+  logic [43:0] write_lag;
 
   // Rotating lane priority
   logic [1:0]  rotation;
@@ -110,7 +110,7 @@ module trb_ring_writer (
   // Pop when the queue can take the sample already held, and never in reset
   always_comb begin
     for (int n = 0; n < 4; n++) begin
-      pop_ok[n] = (32'(entry_valid[2*n]) + 32'(entry_valid[2*n + 1]) + 32'(in_valid[n])) <= 1;
+      pop_ok[n] = (32'(head_valid[n]) + 32'(back_valid[n]) + 32'(in_valid[n])) <= 1;
       lane_pop[n] = lane_valid[n] & pop_ok[n] & rst_n;
     end
   end
@@ -200,13 +200,10 @@ module trb_ring_writer (
     assign even[c] = held;
   end
 
-  // Select each lane's head word
+  // Look up each lane's head word
   always_comb begin
     for (int n = 0; n < 4; n++) begin
-      head_valid[n] = entry_valid[2*n + 32'(read_ptr[n])];
-      head_pos[n] = entry_pos[n][read_ptr[n]];
       head_carrier[n] = {head_pos[n], 2'(n)};
-      head_data[n] = entry_data[n][read_ptr[n]];
       head_row[n] = {head_carrier[n], words[head_carrier[n]][5:3]};
       head_bank[n] = write_bank[head_carrier[n]];
     end
@@ -288,59 +285,65 @@ module trb_ring_writer (
     end
   end
 
-  // Fill and drain the word queues
+  // Fill and drain the word queues. A word enters the head when the head is empty or leaves,
+  // so the arbitration starts from registers and not from a read mux.
   always_comb begin
-    for (int e = 0; e < 2; e++) begin
-      for (int n = 0; n < 4; n++) begin
-        entry_load[e][n] = push[n] & (write_ptr[n] == 1'(e));
-      end
+    for (int n = 0; n < 4; n++) begin
+      pair_word[n] = {in_data[n][31:0], even[{slot_pos[n], 2'(n)}]};
+      head_load[n] = (write_grant[n] & (back_valid[n] | push[n])) | (push[n] & ~head_valid[n]);
+      back_load[n] = push[n] & head_valid[n] & (back_valid[n] | ~write_grant[n]);
     end
   end
 
-  for (genvar e = 0; e < 2; e++) begin : g_entry
-    for (genvar n = 0; n < 4; n++) begin : g_lane
-      trb_clock_gate u_gate (
-        .clk(clk),
-        .enable(entry_load[e][n] | ~rst_n),
-        .scan_en(scan_en),
-        .gated_clk(entry_clk[e][n])
-      );
+  for (genvar n = 0; n < 4; n++) begin : g_word
+    trb_clock_gate u_head_gate (
+      .clk(clk),
+      .enable(head_load[n] | ~rst_n),
+      .scan_en(scan_en),
+      .gated_clk(head_clk[n])
+    );
 
-      logic [63:0] word;
-      logic [1:0]  pos;
+    trb_clock_gate u_back_gate (
+      .clk(clk),
+      .enable(back_load[n] | ~rst_n),
+      .scan_en(scan_en),
+      .gated_clk(back_clk[n])
+    );
 
-      always_ff @(posedge entry_clk[e][n]) begin
-        word <= {in_data[n][31:0], even[{slot_pos[n], 2'(n)}]};
-        pos <= slot_pos[n];
+    logic [63:0] head_word;
+    logic [1:0]  head_slot;
+    logic [63:0] back_word;
+    logic [1:0]  back_slot;
+
+    always_ff @(posedge head_clk[n]) begin
+      if (back_valid[n]) begin
+        head_word <= back_word;
+        head_slot <= back_slot;
+      end else begin
+        head_word <= pair_word[n];
+        head_slot <= slot_pos[n];
       end
-
-      assign entry_data[n][e] = word;
-      assign entry_pos[n][e] = pos;
     end
+
+    always_ff @(posedge back_clk[n]) begin
+      back_word <= pair_word[n];
+      back_slot <= slot_pos[n];
+    end
+
+    assign head_data[n] = head_word;
+    assign head_pos[n] = head_slot;
   end
 
-  // Advance the queue pointers and mark a head that has moved its carrier
+  // Track the queued words and mark a head that has moved its carrier
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_ptr <= '0;
-      write_ptr <= '0;
+      head_valid <= '0;
+      back_valid <= '0;
       moved <= '0;
-      entry_valid <= '0;
     end else begin
       for (int n = 0; n < 4; n++) begin
-        if (push[n]) begin
-          write_ptr[n] <= ~write_ptr[n];
-        end
-        if (write_grant[n]) begin
-          read_ptr[n] <= ~read_ptr[n];
-        end
-        for (int e = 0; e < 2; e++) begin
-          if (entry_load[e][n]) begin
-            entry_valid[2*n + e] <= 1'b1;
-          end else if (write_grant[n] && read_ptr[n] == 1'(e)) begin
-            entry_valid[2*n + e] <= 1'b0;
-          end
-        end
+        head_valid[n] <= push[n] | back_valid[n] | (head_valid[n] & ~write_grant[n]);
+        back_valid[n] <= back_load[n] | (back_valid[n] & ~write_grant[n]);
         if (write_grant[n]) begin
           moved[n] <= 1'b0;
         end else if (move_grant[n]) begin
@@ -386,17 +389,19 @@ module trb_ring_writer (
     end
   end
 
-  // Measure each carrier's distance to its read window
+  // Measure how far each carrier's write pointer leads the middle word of its window. This lag is one
+  // less than the distance to the window's first word, and comparing it with limits one lower saves an adder.
   always_comb begin
     for (int c = 0; c < 16; c++) begin
-      distance[c] = words[c] - instant_m[12*c + 1 +: 11] + 11'd1;
+      lag[c] = words[c] - instant_m[12*c + 1 +: 11];
+      below_limit[c] = ~lag[c][10] & (lag[c][9:0] != 10'h3ff);
     end
     for (int n = 0; n < 4; n++) begin
-      write_distance[11*n +: 11] = distance[{granted_pos_q[n], 2'(n)}];
+      write_lag[11*n +: 11] = lag[{granted_pos_q[n], 2'(n)}];
     end
   end
 
-  // Move at 64 words when enabled and at 34 when disabled
+  // Move at a distance of 64 words when enabled and at 34 when disabled
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       need_move <= '0;
@@ -406,10 +411,9 @@ module trb_ring_writer (
     end else begin
       for (int c = 0; c < 16; c++) begin
         if (enable[c]) begin
-          need_move[c] <= ~distance[c][10] & (distance[c][9:6] != 0);
+          need_move[c] <= below_limit[c] & ((lag[c][9:6] != 0) | (lag[c][5:0] == 6'h3f));
         end else begin
-          need_move[c] <= ~distance[c][10]
-                        & ((distance[c][9:6] != 0) | (distance[c][5] & (distance[c][4:1] != 0)));
+          need_move[c] <= below_limit[c] & ((lag[c][9:6] != 0) | (lag[c][5] & (lag[c][4:0] != 0)));
         end
         write_bank[c] <= words[c][2:0] + 3'(c);
       end
@@ -499,11 +503,12 @@ module trb_ring_writer (
     end
 
     assert property (@(posedge clk) disable iff (!rst_n)
-      in_valid[n] -> !(entry_valid[2*n] && entry_valid[2*n + 1]));
+      in_valid[n] -> !(head_valid[n] && back_valid[n]));
+    assert property (@(posedge clk) disable iff (!rst_n) back_valid[n] -> head_valid[n]);
 
     // Check the window still needed is never overwritten
     assert property (@(posedge clk) disable iff (!rst_n)
-      granted_q[n] -> $signed(write_distance[11*n +: 11]) < 64);
+      granted_q[n] -> $signed(write_lag[11*n +: 11] + 11'd1) < 64);
   end
 
   // Check one move per cycle

@@ -43,7 +43,16 @@ that the stage does not give.
      - --
      - 8,931
      - Placement at the real clock
-   * - first full pass
+   * - placement after the RTL timing fixes
+     - placement, ideal clocks
+     - +22.7
+     - 0
+     - --
+     - --
+     - --
+     - 8,914
+     - RTL timing fixes after placement
+   * - first full pass (RTL before the fixes)
      - GDS and sign-off
      - -132.7
      - -21,140

@@ -24,19 +24,20 @@ full pass to GDS and sign-off. It is not signed off: the open items are in `sign
 | throughput, `bench_carrier_msps_min` >= 62.5 MS/s | 63.094 MS/s | workload run |
 | mutants (26 of 30, 14 of 20 in control) | 30 of 30, 17 of 20 | `make function`, first draw |
 | coverage of lines and branches >= 90% | passes | `make function` |
-| about 48,000 placed cells | 57,276 (FARROW_ORDER 2) | placement at the real clock |
+| about 48,000 placed cells | 56,747 (FARROW_ORDER 2) | placement after the RTL timing fixes |
 | die 1.6:1, utilization 54% at the start | 189.216 x 118.260 um, 53.7% (53.1% placed) | placement at the real clock |
-| placed WNS at SS within 5% of the period (-47 ps) | -100.4 ps, TNS -480.2 ps | placement at the real clock |
+| placed WNS at SS within 5% of the period (-47 ps) | +22.7 ps, TNS 0 (56,747 cells) | placement after the RTL timing fixes |
 | setup at SS, hold at FF (func) | -132.7 ps, -30.0 ps | first full pass |
 | core_clk insertion <= 350 ps, skew <= 80 ps | 282 ps latency at SS; skew over all clocks 230 ps | first full pass |
 | lane port skew (sign-off's port check, 100 ps) | 99, 92, 103, 154 ps | first full pass |
-| SLVT <= 25% of cells | 8.2% placed | placement at the real clock |
+| SLVT <= 25% of cells | 7.4% placed | placement after the RTL timing fixes |
 | signal routing M1 to M7, power M8 and M9 | no wire above M7; 0 router violations | first full pass |
 | DRC | 115 markers of M6.W.2 | first full pass |
 | LVS | passes | first full pass |
 | static IR drop <= 3% per rail | not measured (power run errored) | first full pass |
 
-The records of these runs are in `runs/`; each row names its record by title.
+The records of these runs are in `runs/`; each row names its record by title. The first full pass was made from the
+RTL before the timing fixes, so its figures are those of the earlier netlist.
 
 ## Using it
 
