@@ -230,8 +230,8 @@ Farrow interpolator
 
 The interpolator works on I and Q separately. ``FARROW_ORDER``, a parameter of ``trb``, selects piecewise
 parabolic with alpha = 1/2 (2, the default) or cubic Lagrange (3). The parabolic form needs two Horner
-multiply-adds and the cubic form three, and the parabolic form pads its pipeline with registers so that both have
-the same latency and throughput. Every multiply is split into registered partial products, because synthesis does
+multiply-adds and the cubic form three. Both have the same latency and throughput: at order 2 the first
+multiply-add takes two cycles and the second three (E5 to E8), and the result waits in registers until E11. Every multiply is split into registered partial products, because synthesis does
 not retime. The coefficients and rounding are given in *TRB interface*, section Farrow interpolator.
 
 Cubic was planned, and the parabolic form was to be accepted if trial synthesis put it nearer 48,000 placed cells.
@@ -399,8 +399,10 @@ can fall 61 words (122 samples, 0.98 us) behind before samples are lost. The wri
 waits in its word queue and its 8-entry lane FIFO. The FIFO's Gray pointers take about four ``rx_clk`` cycles for
 a round trip, which leaves about four entries for bank waits.
 
-The output queue has 32 entries and the skid buffer two, so the wheel holds 34 credits. A result enters the queue
-at E12 and moves to the skid buffer whenever the skid buffer has room, and a credit returns one edge after its
+The output queue has 32 entries and the skid buffer two, so the wheel holds 34 credits. The queue shifts toward
+its first entry at each pop, and a thermometer code marks the full entries, so the skid buffer always loads from
+entry 0 and no read pointer drives a 32-way mux. A result enters the queue at E12 and moves to the skid buffer
+whenever the skid buffer has room, and a credit returns one edge after its
 beat. With ``m_axis_tready`` high the beat leaves at E14, so a credit taken at E0 returns at E15 at the earliest.
 The credits therefore never stop a wheel that issues every cycle, and 19 entries are left for the equalizer's
 stalls. A longer stall backs up into the rings.
