@@ -28,10 +28,11 @@ Its three worst path groups were fixed in the RTL and the flow was rerun unchang
        register
      - -21.4, +163 (move_m +15.7, +104)
 
-Result: WNS +22.7 ps, TNS 0, no failing endpoint, 56,747 cells, 8,914 um2, utilization 53.0%, SLVT 7.4%. The worst
+Result in func: WNS +22.7 ps, TNS 0, no failing endpoint, 56,747 cells, 8,914 um2, utilization 53.0%, SLVT 7.4%. The worst
 path is now the issue's carrier number into the loop's gain capture (``u_wheel.issue_carrier`` to
 ``u_loop.kp_q``), which fans out to about 290 loads through four buffers; it is the same path that was worst after
-routing in the first full pass.
+routing in the first full pass. The shift mode on the same database (``constraints/trb_shift.sdc`` read in place
+of the func SDC, SS, placement parasitics, ideal clocks) gives WNS +117.5 ps and TNS 0.
 
 Each change was checked by the bench (12 of 12 runs), by the mutants and coverage (30 of 30, 17 of 20 in
 control logic; 99.7% of lines, 99.5% of branches) and by cycle-by-cycle comparison with the previous RTL on

@@ -26,7 +26,7 @@ full pass to GDS and sign-off. It is not signed off: the open items are in `sign
 | coverage of lines and branches >= 90% | passes | `make function` |
 | about 48,000 placed cells | 56,747 (FARROW_ORDER 2) | placement after the RTL timing fixes |
 | die 1.6:1, utilization 54% at the start | 189.216 x 118.260 um, 53.7% (53.1% placed) | placement at the real clock |
-| placed WNS at SS within 5% of the period (-47 ps) | +22.7 ps, TNS 0 (56,747 cells) | placement after the RTL timing fixes |
+| placed WNS at SS within 5% of the period (-47 ps) | func +22.7 ps, TNS 0; shift +117.5 ps, TNS 0 | placement after the RTL timing fixes |
 | setup at SS, hold at FF (func) | -132.7 ps, -30.0 ps | first full pass |
 | core_clk insertion <= 350 ps, skew <= 80 ps | 282 ps latency at SS; skew over all clocks 230 ps | first full pass |
 | lane port skew (sign-off's port check, 100 ps) | 99, 92, 103, 154 ps | first full pass |
