@@ -16,6 +16,7 @@ include flow/stages.mk
 include flow/backend.mk
 include flow/handoff.mk
 include eco/eco1.mk
+include eco/recovery.mk
 
 # Regenerate the bench's cases from the reference model
 cases:

@@ -1,0 +1,111 @@
+# Power and area recovery on release 1.1's routed layout
+
+RECOVERY_BUILD := build/recovery
+RECOVERY_CONFIG := signoff/trb_recovery.toml
+RECOVERY_THREADS := 8
+RECOVERY_SLACK_THREADS := 2
+RECOVERY_START_SPEF := $(ECO1_BUILD)/reports/6_final.spef
+RECOVERY_ENV := RECOVERY_BUILD=$(RECOVERY_BUILD) RECOVERY_START_DB=$(ECO1_BUILD)/6_final.odb \
+	RECOVERY_START_SPEF=$(RECOVERY_START_SPEF) RECOVERY_START_CHAINS=$(ECO1_BUILD)/scan_chains.json \
+	FLOW_BUILD=$(RECOVERY_BUILD)
+RECOVERY_OPENROAD := $(RECOVERY_ENV) RECOVERY_THREADS=$(RECOVERY_THREADS) openroad -exit -no_init -threads $(RECOVERY_THREADS)
+RECOVERY_COMMON := eco/scripts/recovery_common.tcl flow/scripts/settings.tcl flow/scripts/corners.tcl constraints/trb_func.sdc
+RECOVERY_MODES := func shift
+RECOVERY_CORNERS := SS TT FF
+RECOVERY_SLACK_START := $(foreach mode,$(RECOVERY_MODES),$(foreach corner,$(RECOVERY_CORNERS),$(RECOVERY_BUILD)/slack_start/$(mode)_$(corner).tsv))
+RECOVERY_SLACK_FINAL := $(foreach mode,$(RECOVERY_MODES),$(foreach corner,$(RECOVERY_CORNERS),$(RECOVERY_BUILD)/slack_final/$(mode)_$(corner).tsv))
+
+.PHONY: recovery recovery-measure recovery-slack recovery-clock-report recovery-own-checks recovery-picture
+
+recovery: $(RECOVERY_BUILD)/6_final.gds
+
+$(eval $(call stage_stamp,recovery_slack,eco/scripts/recovery_slack.tcl $(RECOVERY_COMMON) constraints/trb_shift.sdc))
+$(eval $(call stage_stamp,recovery_holds,eco/scripts/recovery_holds.tcl $(RECOVERY_COMMON)))
+$(eval $(call stage_stamp,recovery_size,eco/scripts/recovery_size.tcl $(RECOVERY_COMMON)))
+$(eval $(call stage_stamp,recovery_chains,eco/scripts/recovery_chains.tcl $(RECOVERY_COMMON)))
+$(eval $(call stage_stamp,recovery_place,eco/scripts/recovery_place.tcl $(RECOVERY_COMMON)))
+$(eval $(call stage_stamp,recovery_route,eco/scripts/recovery_route.tcl eco/scripts/recovery_route.sh $(RECOVERY_COMMON)))
+$(eval $(call stage_stamp,recovery_finish,flow/scripts/finish.tcl $(RECOVERY_COMMON)))
+
+# Slack of every cell in each mode at each corner, each in a session of its
+# own, on the start layout and on the recovered one
+define recovery_slack_rule
+$(RECOVERY_BUILD)/slack_$(1)/$(2)_$(3).tsv: $(4) $(FLOW_STAMPS)/recovery_slack
+	mkdir -p $$(@D) $(RECOVERY_BUILD)/logs
+	RECOVERY_CORNER=$(3) RECOVERY_MODE=$(2) RECOVERY_DB=$(4) RECOVERY_SPEF=$(5) RECOVERY_TABLE=$$@ \
+		$(RECOVERY_ENV) RECOVERY_THREADS=$(RECOVERY_SLACK_THREADS) openroad -exit -no_init -threads $(RECOVERY_SLACK_THREADS) \
+		-log $(RECOVERY_BUILD)/logs/slack_$(1)_$(2)_$(3).log eco/scripts/recovery_slack.tcl > /dev/null || \
+		{ tail -n 20 $(RECOVERY_BUILD)/logs/slack_$(1)_$(2)_$(3).log; exit 1; }
+	grep '^recovery slack:' $(RECOVERY_BUILD)/logs/slack_$(1)_$(2)_$(3).log
+endef
+$(foreach mode,$(RECOVERY_MODES),$(foreach corner,$(RECOVERY_CORNERS),$(eval $(call recovery_slack_rule,start,$(mode),$(corner),$(ECO1_BUILD)/6_final.odb,$(RECOVERY_START_SPEF)))))
+$(foreach mode,$(RECOVERY_MODES),$(foreach corner,$(RECOVERY_CORNERS),$(eval $(call recovery_slack_rule,final,$(mode),$(corner),$(RECOVERY_BUILD)/6_final.odb,$(RECOVERY_BUILD)/reports/6_final.spef))))
+
+# Hold buffer chains of the start layout, by the paths they delay
+$(RECOVERY_BUILD)/holds_start.tsv: $(ECO1_BUILD)/6_final.odb $(FLOW_STAMPS)/recovery_holds
+	mkdir -p $(@D) $(RECOVERY_BUILD)/logs
+	RECOVERY_DB=$< RECOVERY_TABLE=$@ $(RECOVERY_OPENROAD) -log $(RECOVERY_BUILD)/logs/holds_start.log eco/scripts/recovery_holds.tcl > /dev/null
+	grep '^recovery holds:' $(RECOVERY_BUILD)/logs/holds_start.log
+
+# Threshold voltage and size of the cells with room at every corner
+$(RECOVERY_BUILD)/recovery_sized.odb $(RECOVERY_BUILD)/recovery_resized.txt &: $(ECO1_BUILD)/6_final.odb \
+		$(RECOVERY_SLACK_START) $(FLOW_STAMPS)/recovery_size
+	$(RECOVERY_OPENROAD) -log $(RECOVERY_BUILD)/logs/recovery_size.log eco/scripts/recovery_size.tcl > /dev/null || \
+		{ tail -n 20 $(RECOVERY_BUILD)/logs/recovery_size.log; exit 1; }
+	grep '^recovery size:' $(RECOVERY_BUILD)/logs/recovery_size.log
+
+# Hold buffers off the scan paths that the slack no longer needs, and the
+# chains restitched by clock branch
+$(RECOVERY_BUILD)/recovery_chains.odb $(RECOVERY_BUILD)/scan_chains.json &: $(RECOVERY_BUILD)/recovery_sized.odb \
+		$(RECOVERY_BUILD)/holds_start.tsv $(ECO1_BUILD)/scan_chains.json $(FLOW_STAMPS)/recovery_chains
+	$(RECOVERY_OPENROAD) -log $(RECOVERY_BUILD)/logs/recovery_chains.log eco/scripts/recovery_chains.tcl > /dev/null || \
+		{ tail -n 20 $(RECOVERY_BUILD)/logs/recovery_chains.log; exit 1; }
+	grep '^recovery chains:' $(RECOVERY_BUILD)/logs/recovery_chains.log
+
+# Scan hold repair, legalization with the start cells held, and global route
+$(RECOVERY_BUILD)/recovery_groute.odb: $(RECOVERY_BUILD)/recovery_chains.odb $(FLOW_STAMPS)/recovery_place
+	$(RECOVERY_OPENROAD) -log $(RECOVERY_BUILD)/logs/recovery_place.log eco/scripts/recovery_place.tcl > /dev/null || \
+		{ tail -n 20 $(RECOVERY_BUILD)/logs/recovery_place.log; exit 1; }
+	grep '^recovery place:' $(RECOVERY_BUILD)/logs/recovery_place.log
+
+# Detailed routing of the changed nets, and the fill put back
+$(RECOVERY_BUILD)/9_route.odb: $(RECOVERY_BUILD)/recovery_groute.odb $(FLOW_STAMPS)/recovery_route
+	eco/scripts/recovery_route.sh $(RECOVERY_BUILD) env $(RECOVERY_ENV) openroad -exit -no_init -threads $(RECOVERY_THREADS)
+
+# Fill, chain trace and final views by the flow's finishing stage
+$(RECOVERY_BUILD)/6_final.odb $(RECOVERY_BUILD)/6_final.def $(RECOVERY_BUILD)/6_final.v &: $(RECOVERY_BUILD)/9_route.odb \
+		$(RECOVERY_BUILD)/scan_chains.json $(FLOW_STAMPS)/recovery_finish
+	$(RECOVERY_OPENROAD) -log $(RECOVERY_BUILD)/logs/10_finish.log flow/scripts/finish.tcl > /dev/null || \
+		{ tail -n 20 $(RECOVERY_BUILD)/logs/10_finish.log; exit 1; }
+	grep '^finish:' $(RECOVERY_BUILD)/logs/10_finish.log
+
+# Stream the DEF as the releases were streamed
+$(RECOVERY_BUILD)/6_final.gds: $(RECOVERY_BUILD)/6_final.def $(FLOW_STAMPS)/gds
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(BACKEND_PLATFORM)/KLayout/asap7.lyt \
+		--output $(RECOVERY_BUILD)/6_final.lyt --lef-files $(BACKEND_LEFS) --reference-dir $(RECOVERY_BUILD)
+	GDS_ALLOW_EMPTY='fakeregfile_128x64' klayout -zz -rd design_name=trb -rd in_def=$(RECOVERY_BUILD)/6_final.def \
+		-rd in_files="$(BACKEND_CELL_GDS)" -rd seal_file= -rd out_file=$@ \
+		-rd tech_file=$(RECOVERY_BUILD)/6_final.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+		> $(RECOVERY_BUILD)/logs/11_gds.log 2>&1 || { tail -n 20 $(RECOVERY_BUILD)/logs/11_gds.log; exit 1; }
+	tail -n 5 $(RECOVERY_BUILD)/logs/11_gds.log
+
+# Slack tables of the recovered layout
+recovery-slack: $(RECOVERY_SLACK_FINAL)
+
+# Measurement of a layout's power by group, hold buffers by path class and
+# the cells with room, on the workload's activity from a sign-off run:
+# make recovery-measure RECOVERY_MEASURED=start (release 1.1) or final
+RECOVERY_MEASURED := start
+RECOVERY_MEASURED_DB := $(if $(filter start,$(RECOVERY_MEASURED)),$(ECO1_BUILD)/6_final.odb,$(RECOVERY_BUILD)/6_final.odb)
+RECOVERY_MEASURED_SPEF := $(if $(filter start,$(RECOVERY_MEASURED)),$(RECOVERY_START_SPEF),$(RECOVERY_BUILD)/reports/6_final.spef)
+RECOVERY_MEASURED_ACTIVITY := $(SIGNOFF_OUT)/$(if $(filter start,$(RECOVERY_MEASURED)),trb_eco1,trb_recovery)/activity/activity.tcl
+RECOVERY_MEASURED_SLACK := $(if $(filter start,$(RECOVERY_MEASURED)),$(RECOVERY_SLACK_START),$(RECOVERY_SLACK_FINAL))
+recovery-measure: $(RECOVERY_MEASURED_DB) $(RECOVERY_MEASURED_SLACK) $(FLOW_STAMPS)/recovery_holds
+	mkdir -p $(RECOVERY_BUILD)/logs
+	RECOVERY_DB=$(RECOVERY_MEASURED_DB) RECOVERY_SPEF=$(RECOVERY_MEASURED_SPEF) RECOVERY_ACTIVITY=$(RECOVERY_MEASURED_ACTIVITY) \
+		RECOVERY_TABLE=$(RECOVERY_BUILD)/power_$(RECOVERY_MEASURED).tsv $(RECOVERY_OPENROAD) \
+		-log $(RECOVERY_BUILD)/logs/power_$(RECOVERY_MEASURED).log eco/scripts/recovery_power.tcl > /dev/null || \
+		{ tail -n 20 $(RECOVERY_BUILD)/logs/power_$(RECOVERY_MEASURED).log; exit 1; }
+	RECOVERY_DB=$(RECOVERY_MEASURED_DB) RECOVERY_TABLE=$(RECOVERY_BUILD)/holds_$(RECOVERY_MEASURED).tsv $(RECOVERY_OPENROAD) \
+		-log $(RECOVERY_BUILD)/logs/holds_$(RECOVERY_MEASURED).log eco/scripts/recovery_holds.tcl > /dev/null
+	python3 eco/scripts/recovery_measure.py --build $(RECOVERY_BUILD) --measured $(RECOVERY_MEASURED)
