@@ -51,9 +51,10 @@ ci:
 	echo "ci: function exit $$function_status, flow exit $$flow_status"; \
 	test $$function_status -eq 0 -a $$flow_status -eq 0
 
-# Whole sign-off: release 1.0 from a clean build to GDS, then ECO 1 on its
-# layout, the sign-off command on both configurations, the project's own
-# checks on both layouts and the hand-off views of the ECO layout
+# Whole sign-off: release 1.0 from a clean build to GDS, ECO 1 on its layout and
+# the recovery on ECO 1's, the sign-off command on all three configurations,
+# the project's own checks on all three layouts and the hand-off views of the
+# recovered layout
 signoff:
 	$(MAKE) --no-print-directory finish
 	mkdir -p $(SIGNOFF_OUT)
@@ -67,8 +68,13 @@ signoff:
 	wait $$signoff_pid || status=1; \
 	signoff run $(ECO1_CONFIG) -j 8 --out $(SIGNOFF_OUT)/trb_eco1 > $(SIGNOFF_OUT)/trb_eco1.log 2>&1 & eco1_pid=$$!; \
 	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
+	$(MAKE) --no-print-directory recovery || status=1; \
 	wait $$eco1_pid || status=1; \
+	signoff run $(RECOVERY_CONFIG) -j 8 --out $(SIGNOFF_OUT)/trb_recovery > $(SIGNOFF_OUT)/trb_recovery.log 2>&1 & recovery_pid=$$!; \
+	$(MAKE) --no-print-directory recovery-own-checks || status=1; \
+	wait $$recovery_pid || status=1; \
 	cat $(SIGNOFF_OUT)/trb.log; \
 	cat $(SIGNOFF_OUT)/trb_eco1.log; \
-	echo "signoff: own checks and sign-off of both configurations exit $$status"; \
+	cat $(SIGNOFF_OUT)/trb_recovery.log; \
+	echo "signoff: own checks and sign-off of all three configurations exit $$status"; \
 	exit $$status

@@ -761,6 +761,102 @@ stages.
 keeps the ports, pins, pin order, outline, placement and clock tree, with the new flops and the swept gates as its
 only exceptions.
 
+Power and area recovery
+=======================
+
+Release 1.1 meets every target, and its cells still carry the cost of closure. The recovery takes power and area
+back from release 1.1's routed layout without changing the function, and gives release 1.2. The RTL, the bench,
+the model, the cases and the ECO 1 patches are those of release 1.1, and the recovered netlist is judged against
+the same design and resynthesized netlist as ECO 1.
+
+What the measurement shows
+--------------------------
+
+``runs/recovery_measure.rst`` measures release 1.1. Of its 93.46 mW, the banks take 66.9 mW and the other cells
+26.5 mW. The clock network takes 11.6 mW of that. The tree's buffers and gates, 6.9 mW, are held by the recovery,
+and the registers' clock pins, 4.7 mW, follow the registers' threshold voltage. The repair buffers take 3.5 mW,
+mostly in the wires that they drive, and the 4,660 hold buffers 0.44 mW and 340 um2. Nearly every cell has 30 ps of
+setup slack at every corner in both modes. Every hold buffer on a scan path sits on a hop between two clock nets,
+and most have more slack than the extracted skew needs.
+
+Means
+-----
+
+Each means runs as a stage on release 1.1's routed database, with the clock tree held. The savings are those of
+the trials that chose the settings, taken at SS on release 1.1's activity before routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Means
+     - What it changes
+     - Expected saving
+   * - Threshold voltage
+     - Every cell with 30 ps of setup slack at SS, TT and FF in both modes moves up one flavour, SLVT to LVT and
+       LVT to RVT, the registers included. A change stays only while every path through the cell keeps 25 ps of
+       setup slack at SS and the cell keeps 5 ps of hold slack at FF. Cells below 30 ps are not touched, so the
+       bank write gate enables, at +17.9 ps, keep theirs. The clock tree's buffers and gates, the banks, the scan
+       enable tree and the synchronizers are left out. The pin shapes do not change, so no net is routed again.
+     - About 3,200 SLVT and 5,500 LVT logic cells and 11,700 registers, about 1.8 mW
+   * - Sizing
+     - The same cells move one drive down where the smaller cell is also narrower, and the cells driving them
+       keep their hold margin. The cell keeps its origin.
+     - About 2,000 cells, 47 um2 and part of the 1.95 mW that the two give together
+   * - Hold buffers off the scan paths
+     - A chain of hold buffers loses buffers from its tail while its worst slack, less their delays at SS and FF,
+       keeps 6 ps at every corner in both modes.
+     - About 450 buffers, 33 um2
+   * - Scan chain restitch
+     - Each chain keeps its flops, its clock, its first and last flop and its order of active edges. Within each
+       run of one edge, the next flop is the nearest one left, and a flop on another clock net, or whose clock
+       arrives later, counts as farther. The old hold buffers on the scan paths go, and the place stage puts hold
+       buffers in front of each scan input that has less than 10 ps of hold slack at global route.
+     - Hops between clock nets from 7,900 to 4,000, and about 2,100 buffers or 150 um2 less those put back
+   * - Repair buffers
+     - A buffer that the placement's repair put on a net goes, other than a long wire's repeater, where it has
+       60 ps of setup slack at every corner,
+       its path keeps 30 ps of hold slack and the joined net has at most 12 loads. Neither neighbour of a removed
+       buffer goes too. The place stage puts a buffer back, as it was, where its joined net has a slew above
+       120 ps at a load or less than 25 ps of setup slack at its driver, at SS at global route.
+     - About 900 buffers, 75 um2
+
+Stages
+------
+
+``make recovery`` runs the stages below on ``build/eco1/6_final.odb`` into ``build/recovery``, at 8 threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Stage
+     - What it does
+   * - slack
+     - ``eco/scripts/recovery_slack.tcl`` times release 1.1's layout with its extraction, one session for each mode
+       and corner, and writes each cell's worst setup and hold slack.
+   * - size
+     - ``eco/scripts/recovery_size.tcl`` reads the layout at SS and FF with the extracted wires, which still fit,
+       and changes threshold voltage and size in batches. After each batch every changed cell that misses a
+       margin is put back, until none does.
+   * - chains
+     - ``eco/scripts/recovery_chains.tcl`` decides and takes out the hold and repair buffers, restitches the
+       chains and writes the new chain file and the lists of removed cells and changed nets.
+   * - place
+     - ``eco/scripts/recovery_place.tcl`` takes the fill out and the wires off the changed nets and the nets of
+       resized cells, routes globally, puts back the repair buffers whose joined nets fall short, puts hold
+       buffers in front of the short scan inputs and legalizes the new cells with every start cell held.
+   * - detailed route
+     - ``eco/scripts/recovery_route.tcl`` routes the unrouted nets in detail, again from the start for a net whose
+       pin lost its access point, and puts back the start fill that no new cell covers.
+   * - finish
+     - The flow's finishing stage fills the gaps, traces every chain against the recovery's chain file and
+       writes the final views, and the DEF is streamed to GDS.
+
+``signoff/trb_recovery.toml`` signs the recovery off. Its ``[frozen]`` table starts from release 1.1's routed
+database and keeps the ports, pins, pin order, outline, placement and clock tree, with the removed buffers as
+its only exception. Its goals were written before the first run.
+
 Verification
 ============
 

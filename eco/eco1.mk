@@ -102,9 +102,13 @@ eco1-own-checks: $(ECO1_BUILD)/6_final.gds
 	$(MAKE) --no-print-directory eco1-clock-report || status=1; \
 	scripts/xsim.sh --rtl $(ECO1_SRC)/rtl --out $(ECO1_BUILD)/xsim || status=1; \
 	scripts/scan_shift.sh $(ECO1_BUILD)/6_final.v $(ECO1_BUILD)/scan_chains.json --out $(ECO1_BUILD)/scan || status=1; \
-	$(MAKE) --no-print-directory -f flow/handoff.mk FLOW_BUILD=$(ECO1_BUILD) handoff || status=1; \
 	echo "eco1: own checks exit $$status"; \
 	exit $$status
+
+# Hand-off views of the ECO layout, which release 1.1 handed off
+.PHONY: eco1-handoff
+eco1-handoff: $(ECO1_BUILD)/6_final.gds
+	$(MAKE) --no-print-directory -f flow/handoff.mk FLOW_BUILD=$(ECO1_BUILD) handoff
 
 # Layout picture of the ECO layout for the README, cells coloured by unit
 .PHONY: eco1-picture

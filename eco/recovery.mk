@@ -48,8 +48,10 @@ $(RECOVERY_BUILD)/holds_start.tsv: $(ECO1_BUILD)/6_final.odb $(FLOW_STAMPS)/reco
 	grep '^recovery holds:' $(RECOVERY_BUILD)/logs/holds_start.log
 
 # Threshold voltage and size of the cells with room at every corner
+# The six slack sessions run three at a time.
 $(RECOVERY_BUILD)/recovery_sized.odb $(RECOVERY_BUILD)/recovery_resized.txt &: $(ECO1_BUILD)/6_final.odb \
-		$(RECOVERY_SLACK_START) $(FLOW_STAMPS)/recovery_size
+		$(FLOW_STAMPS)/recovery_slack $(FLOW_STAMPS)/recovery_size
+	$(MAKE) --no-print-directory -j 3 $(RECOVERY_SLACK_START)
 	$(RECOVERY_OPENROAD) -log $(RECOVERY_BUILD)/logs/recovery_size.log eco/scripts/recovery_size.tcl > /dev/null || \
 		{ tail -n 20 $(RECOVERY_BUILD)/logs/recovery_size.log; exit 1; }
 	grep '^recovery size:' $(RECOVERY_BUILD)/logs/recovery_size.log
@@ -90,7 +92,8 @@ $(RECOVERY_BUILD)/6_final.gds: $(RECOVERY_BUILD)/6_final.def $(FLOW_STAMPS)/gds
 	tail -n 5 $(RECOVERY_BUILD)/logs/11_gds.log
 
 # Slack tables of the recovered layout
-recovery-slack: $(RECOVERY_SLACK_FINAL)
+recovery-slack:
+	$(MAKE) --no-print-directory -j 3 $(RECOVERY_SLACK_FINAL)
 
 # Measurement of a layout's power by group, hold buffers by path class and
 # the cells with room, on the workload's activity from a sign-off run:
@@ -109,3 +112,28 @@ recovery-measure: $(RECOVERY_MEASURED_DB) $(RECOVERY_MEASURED_SLACK) $(FLOW_STAM
 	RECOVERY_DB=$(RECOVERY_MEASURED_DB) RECOVERY_TABLE=$(RECOVERY_BUILD)/holds_$(RECOVERY_MEASURED).tsv $(RECOVERY_OPENROAD) \
 		-log $(RECOVERY_BUILD)/logs/holds_$(RECOVERY_MEASURED).log eco/scripts/recovery_holds.tcl > /dev/null
 	python3 eco/scripts/recovery_measure.py --build $(RECOVERY_BUILD) --measured $(RECOVERY_MEASURED)
+
+# Clock report on the recovered layout at SS and FF
+recovery-clock-report: $(RECOVERY_BUILD)/6_final.odb flow/scripts/clock_report.tcl $(BACKEND_COMMON)
+	status=0; for mode in func shift; do \
+		FLOW_CLOCK_MODE=$$mode FLOW_CLOCK_DB=$(RECOVERY_BUILD)/6_final.odb $(RECOVERY_OPENROAD) \
+			-log $(RECOVERY_BUILD)/logs/clock_report_$$mode.log flow/scripts/clock_report.tcl > /dev/null || status=1; \
+		grep '^clock:' $(RECOVERY_BUILD)/logs/clock_report_$$mode.log; \
+	done; exit $$status
+
+# The project's own checks on the recovered layout: placement gate, clock
+# report, four-state simulation of the ECO 1 RTL, scan shift through every
+# restitched chain, and the hand-off views
+recovery-own-checks: $(RECOVERY_BUILD)/6_final.gds
+	status=0; \
+	GATE_DB=$(RECOVERY_BUILD)/6_final.odb $(RECOVERY_OPENROAD) -log $(RECOVERY_BUILD)/logs/gate_final.log flow/scripts/gate.tcl || status=1; \
+	$(MAKE) --no-print-directory recovery-clock-report || status=1; \
+	scripts/xsim.sh --rtl $(ECO1_SRC)/rtl --out $(RECOVERY_BUILD)/xsim || status=1; \
+	scripts/scan_shift.sh $(RECOVERY_BUILD)/6_final.v $(RECOVERY_BUILD)/scan_chains.json --out $(RECOVERY_BUILD)/scan || status=1; \
+	$(MAKE) --no-print-directory -f flow/handoff.mk FLOW_BUILD=$(RECOVERY_BUILD) handoff || status=1; \
+	echo "recovery: own checks exit $$status"; \
+	exit $$status
+
+# Layout picture of the recovered layout for the README, cells coloured by unit
+recovery-picture: $(RECOVERY_BUILD)/6_final.odb flow/scripts/layout_picture.py
+	openroad -python -exit -no_init flow/scripts/layout_picture.py --units $(RECOVERY_BUILD)/6_final.odb runs/layout_recovery.png

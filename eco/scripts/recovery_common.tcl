@@ -142,3 +142,32 @@ proc recovery_net_pins {net} {
     }
     return [lsort $pins]
 }
+
+# Trace the clock network from the clock ports through buffers, inverters and
+# clock gates, and return its cells' names as a dict
+proc recovery_clock_cells {} {
+    set block [ord::get_db_block]
+    set cells {}
+    set queue {}
+    foreach port {core_clk fabric_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3} {
+        lappend queue [[$block findBTerm $port] getNet]
+    }
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[regexp {^(BUF|INV)x} $master] || ([string match ICG* $master] && $pin eq "CLK")} {
+                if {[dict exists $cells [$inst getName]]} continue
+                dict set cells [$inst getName] 1
+                lappend queue [recovery_output_net $inst]
+            }
+        }
+    }
+    if {[dict size $cells] < 1000} {
+        error "recovery: only [dict size $cells] clock network cells found"
+    }
+    return $cells
+}

@@ -20,27 +20,7 @@ set_load -pin_load 0.004 [all_outputs]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Trace the clock network from the clock ports through buffers, inverters and
-# clock gates, noting its cells
-set clock_cells {}
-set queue {}
-foreach port {core_clk fabric_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3} {
-    lappend queue [[$block findBTerm $port] getNet]
-}
-while {[llength $queue] > 0} {
-    set queue [lassign $queue net]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        set pin [[$iterm getMTerm] getName]
-        if {[regexp {^(BUF|INV)x} $master] || ([string match ICG* $master] && $pin eq "CLK")} {
-            if {[dict exists $clock_cells [$inst getName]]} continue
-            dict set clock_cells [$inst getName] 1
-            lappend queue [recovery_output_net $inst]
-        }
-    }
-}
+set clock_cells [recovery_clock_cells]
 puts "recovery power: [dict size $clock_cells] cells in the clock network"
 
 # Annotate the workload's toggle rate and duty of every pin and port

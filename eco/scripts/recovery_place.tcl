@@ -1,0 +1,209 @@
+# Recovery legalization, scan hold repair and global route
+
+source flow/scripts/corners.tcl
+source eco/scripts/recovery_common.tcl
+set stage_start [clock seconds]
+
+# Hold slack in ps that each scan input must have at global route, with room
+# for the extracted wires, and the early delay of one hold buffer at FF that
+# sizes a repair
+set scan_hold_target 10.0
+set hold_buffer_delay 7.0
+
+# Read the restitched layout
+puts "recovery place: reading $recovery_dir/recovery_chains.odb"
+load_backend_stage $recovery_dir/recovery_chains.odb
+load_backend_timing
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+file mkdir $recovery_dir/reports
+
+# Note the start layout's cells, masters and widths
+set start_db [odb::dbDatabase_create]
+odb::read_db $start_db $recovery_start_db
+set start_block [[$start_db getChip] getBlock]
+
+# Take out the fill, noting each cell, so that the fill that no new or
+# resized cell covers goes back as it was
+set fill_count 0
+set channel [open $recovery_dir/recovery_fill.txt w]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[lsearch -exact $filler_masters [$master getName]] < 0} continue
+    puts $channel [list [recovery_plain [$inst getName]] [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+    odb::dbInst_destroy $inst
+    incr fill_count
+}
+close $channel
+puts "recovery place: took out $fill_count fill cells"
+
+# Take the wires off the nets whose pins changed, and off the nets of cells
+# that a smaller size moved the pins of; a change of threshold flavour keeps
+# every pin shape
+set unrouted {}
+foreach name [recovery_read_list $recovery_dir/recovery_chain_nets.txt] {
+    dict set unrouted $name 1
+}
+set resized_pins 0
+foreach inst [$block getInsts] {
+    set start [$start_block findInst [$inst getName]]
+    if {$start eq "NULL"} continue
+    if {[[$start getMaster] getWidth] == [[$inst getMaster] getWidth]} continue
+    incr resized_pins
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+            dict set unrouted [recovery_plain [[$iterm getNet] getName]] 1
+        }
+    }
+}
+set unrouted_count 0
+foreach name [dict keys $unrouted] {
+    set net [$block findNet [recovery_escaped $name]]
+    if {$net eq "NULL"} continue
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr unrouted_count
+    }
+}
+if {$unrouted_count < [dict size $unrouted] / 2} {
+    error "recovery place: only $unrouted_count of [dict size $unrouted] changed nets were found routed"
+}
+puts "recovery place: $resized_pins cells changed width; took the wires off $unrouted_count nets"
+
+# Hold every start cell where it is and legalize the others
+proc legalize_new_cells {} {
+    global block start_block
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$start_block findInst [$inst getName]] eq "NULL"} continue
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus FIRM
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+
+# Route globally, for guides and parasitics
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+pin_access
+global_route -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_corner_slack "recovery place: routed"
+
+# Put back each removed repair buffer, as it was, where its joined net now has
+# a slew above the limit at a load, or less than the setup margin at its
+# driver, both at SS
+set restore_slew 120.0
+set restore_setup 25.0
+set restored 0
+set checked 0
+global_route -start_incremental
+set channel [open $recovery_dir/recovery_repair_removed.txt]
+while {[gets $channel line] >= 0} {
+    if {$line eq ""} continue
+    lassign [split $line \t] name master_name x y orient input_name loads
+    set net [$block findNet [recovery_escaped $input_name]]
+    if {$net eq "NULL"} {
+        error "recovery place: joined net $input_name is gone"
+    }
+    incr checked
+    set worst_slew 0.0
+    set load_pins [split $loads ,]
+    foreach load $load_pins {
+        set slew [get_property [get_pins [recovery_escaped $load]] slew_max]
+        if {$slew ne "" && $slew > $worst_slew} { set worst_slew $slew }
+    }
+    set driver [recovery_driver $net]
+    set setup 1e30
+    if {$driver ne "NULL"} {
+        set pin [get_pins "[recovery_escaped [recovery_plain [[$driver getInst] getName]]]/[[$driver getMTerm] getName]"]
+        set slack [get_property $pin slack_max]
+        if {$slack ne ""} { set setup $slack }
+    }
+    if {$worst_slew <= $restore_slew && $setup >= $restore_setup} continue
+    set buffer [odb::dbInst_create $block [$db findMaster $master_name] [recovery_escaped $name]]
+    $buffer setOrient $orient
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set output [odb::dbNet_create $block [recovery_escaped $name]_restored]
+    [$buffer findITerm Y] connect $output
+    foreach load $load_pins {
+        regexp {^(.*)/([^/]+)$} $load -> inst_name pin_name
+        set iterm [[$block findInst [recovery_escaped $inst_name]] findITerm $pin_name]
+        $iterm disconnect
+        $iterm connect $output
+    }
+    incr restored
+}
+close $channel
+global_connect
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+puts "recovery place: $restored of $checked removed repair buffers put back"
+report_corner_slack "recovery place: repair buffers checked"
+
+# Worst hold slack at a pin over SS and FF, in ps
+proc pin_hold {pin} {
+    set slack [get_property $pin slack_min]
+    return [expr {$slack eq "" ? 1e30 : $slack}]
+}
+
+# Put hold buffers in front of each scan input short of the target, sized by
+# the delay of one buffer, and legalize them next to their flop
+set chains [recovery_read_chains $recovery_dir/scan_chains.json]
+set hold_master [$db findMaster $hold_buffer]
+set added 0
+proc repair_scan_hold {round} {
+    global chains block hold_master added scan_hold_target hold_buffer_delay
+    set repaired 0
+    foreach record $chains {
+        foreach name [lindex $record 2] {
+            set slack [pin_hold [get_pins [recovery_escaped $name]/SI]]
+            if {$slack >= $scan_hold_target} continue
+            set count [expr {int(ceil(($scan_hold_target - $slack) / $hold_buffer_delay))}]
+            set inst [$block findInst [recovery_escaped $name]]
+            set si [$inst findITerm SI]
+            set net [$si getNet]
+            $si disconnect
+            lassign [$inst getLocation] x y
+            for {set i 0} {$i < $count} {incr i} {
+                incr added
+                set buffer [odb::dbInst_create $block $hold_master recovery_hold$added]
+                [$buffer findITerm A] connect $net
+                set net [odb::dbNet_create $block recovery_hold_net$added]
+                [$buffer findITerm Y] connect $net
+                $buffer setLocation $x $y
+                $buffer setPlacementStatus PLACED
+            }
+            $si connect $net
+            incr repaired
+        }
+    }
+    puts "recovery place: round $round, $repaired scan inputs short of $scan_hold_target ps, $added hold buffers in all"
+    return $repaired
+}
+for {set round 1} {$round <= 3} {incr round} {
+    global_route -start_incremental
+    set repaired [repair_scan_hold $round]
+    global_connect
+    legalize_new_cells
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    if {$repaired == 0} break
+}
+
+# Report the timing and the cells
+report_corner_slack "recovery place: repaired"
+report_checks -path_delay min -scenes ff -group_path_count 20 -endpoint_path_count 1 -format end -slack_max 0.005
+report_cells "recovery place"
+
+# Save
+write_db $recovery_dir/recovery_groute.odb
+puts "recovery place: wrote $recovery_dir/recovery_groute.odb after [expr {[clock seconds] - $stage_start}] s"

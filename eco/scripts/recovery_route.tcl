@@ -1,0 +1,99 @@
+# Recovery detailed routing and fill
+
+source flow/scripts/corners.tcl
+source eco/scripts/recovery_common.tcl
+set stage_start [clock seconds]
+
+# Read the global route
+puts "recovery route: reading $recovery_dir/recovery_groute.odb"
+load_backend_stage $recovery_dir/recovery_groute.odb
+load_backend_timing
+set block [ord::get_db_block]
+if {![grt::have_routes]} {
+    error "recovery route: $recovery_dir/recovery_groute.odb holds no global route"
+}
+file mkdir $recovery_dir/reports
+set drc_report $recovery_dir/reports/recovery_droute_drc.rpt
+
+# Take the wires off the nets whose pins had no access point in an earlier
+# attempt (DRT-1231), and route them again globally with the rest
+set no_access_file $recovery_dir/recovery_no_access.txt
+if {[file exists $no_access_file]} {
+    set channel [open $no_access_file]
+    set pins [lsort -unique [split [string trim [read $channel]] "\n"]]
+    close $channel
+    foreach pin $pins {
+        regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
+        set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+        puts "recovery route: $pin had no access point; routing [$net getName] again"
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -allow_congestion
+}
+
+# Route the nets without wires; the router keeps the routed ones unless a
+# new wire needs their tracks
+detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
+puts "recovery route: routed after [expr {[clock seconds] - $stage_start}] s"
+
+# Report antennas and the router's violations
+check_antennas -report_file $recovery_dir/reports/recovery_droute_antennas.rpt
+puts "recovery route: [ant::antenna_violation_count] antenna violations"
+set violations 0
+if {[file exists $drc_report]} {
+    set channel [open $drc_report]
+    set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+}
+puts "recovery route: $violations routing violations"
+
+# Find the cells that are new, resized or moved against the start layout
+set start_db [odb::dbDatabase_create]
+odb::read_db $start_db $recovery_start_db
+set start_block [[$start_db getChip] getBlock]
+set changed_rows {}
+foreach inst [$block getInsts] {
+    set start [$start_block findInst [$inst getName]]
+    if {$start ne "NULL" && [[$start getMaster] getName] eq [[$inst getMaster] getName] && \
+            [$start getLocation] eq [$inst getLocation]} continue
+    set box [$inst getBBox]
+    dict lappend changed_rows [$box yMin] [list [$box xMin] [$box xMax]]
+}
+puts "recovery route: [dict size $changed_rows] rows hold new, resized or moved cells"
+
+# Put back the start fill that no such cell covers, and fill the gaps left
+set channel [open $recovery_dir/recovery_fill.txt]
+set restored 0
+set dropped 0
+while {[gets $channel line] >= 0} {
+    lassign $line name master_name x y orient
+    set master [[ord::get_db] findMaster $master_name]
+    set x_end [expr {$x + [$master getWidth]}]
+    set covered 0
+    if {[dict exists $changed_rows $y]} {
+        foreach span [dict get $changed_rows $y] {
+            lassign $span x0 x1
+            if {$x0 < $x_end && $x1 > $x} {
+                set covered 1
+                break
+            }
+        }
+    }
+    if {$covered} {
+        incr dropped
+        continue
+    }
+    set fill [odb::dbInst_create $block $master [recovery_escaped $name]]
+    $fill setOrient $orient
+    $fill setLocation $x $y
+    $fill setPlacementStatus PLACED
+    incr restored
+}
+close $channel
+puts "recovery route: put back $restored fill cells, $dropped are covered"
+
+# Save for the flow's finishing stage, which fills the remaining gaps
+write_db $recovery_dir/9_route.odb
+puts "recovery route: wrote $recovery_dir/9_route.odb in [expr {[clock seconds] - $stage_start}] s"
