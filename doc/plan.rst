@@ -795,7 +795,8 @@ the trials that chose the settings, taken at SS on release 1.1's activity before
    * - Threshold voltage
      - Every cell with 30 ps of setup slack at SS, TT and FF in both modes moves up one flavour, SLVT to LVT and
        LVT to RVT, the registers included. A change stays only while every path through the cell keeps 25 ps of
-       setup slack at SS and the cell keeps 5 ps of hold slack at FF. Cells below 30 ps are not touched, so the
+       setup slack at SS, the cell keeps 5 ps of hold slack at FF, and its output slew stays within 150 ps at SS,
+       or within 10% of its own where that was higher. Cells below 30 ps are not touched, so the
        bank write gate enables, at +17.9 ps, keep theirs. The clock tree's buffers and gates, the banks, the scan
        enable tree and the synchronizers are left out. The pin shapes do not change, so no net is routed again.
      - About 3,200 SLVT and 5,500 LVT logic cells and 11,700 registers, about 1.8 mW
@@ -805,21 +806,21 @@ the trials that chose the settings, taken at SS on release 1.1's activity before
      - About 2,000 cells, 47 um2 and part of the 1.95 mW that the two give together
    * - Hold buffers off the scan paths
      - A chain of hold buffers loses buffers from its tail while its worst slack, less their delays at SS and FF,
-       keeps 6 ps at every corner in both modes.
+       keeps 8 ps at every corner in both modes, and 15 ps on paths into the banks, whose views are typical only.
      - About 450 buffers, 33 um2
    * - Scan chain restitch
      - Each chain keeps its flops, its clock, its first and last flop and its order of active edges. Within each
        run of one edge, the next flop is the nearest one left, and a flop on another clock net, or whose clock
-       arrives later, counts as farther. The old hold buffers on the scan paths go, and the place stage puts hold
-       buffers in front of each scan input that has less than 10 ps of hold slack at global route.
+       arrives later, counts as farther. The old hold buffers and repeaters on the scan paths go. The place
+       stage puts a repeater halfway along a hop whose slew at the scan input is above 250 ps at SS, and hold
+       buffers in front of each scan input that has less than 10 ps of hold slack, at global route.
      - Hops between clock nets from 7,900 to 4,000, and about 2,100 buffers or 150 um2 less those put back
    * - Repair buffers
-     - A buffer that the placement's repair put on a net goes, other than a long wire's repeater, where it has
-       60 ps of setup slack at every corner,
-       its path keeps 30 ps of hold slack and the joined net has at most 12 loads. Neither neighbour of a removed
-       buffer goes too. The place stage puts a buffer back, as it was, where its joined net has a slew above
-       120 ps at a load or less than 25 ps of setup slack at its driver, at SS at global route.
-     - About 900 buffers, 75 um2
+     - None is removed. A trial took out the 1,096 placement repair buffers with 50 ps of setup slack at every
+       corner and room for their delay in hold, and put each back where its joined net then had a slew above
+       120 ps at a load or less than 25 ps of setup slack at its driver at global route. 1,031 came back, since
+       the routed wires still need them for slew (``runs/recovery.rst``).
+     - None
 
 Stages
 ------
@@ -840,12 +841,12 @@ Stages
        and changes threshold voltage and size in batches. After each batch every changed cell that misses a
        margin is put back, until none does.
    * - chains
-     - ``eco/scripts/recovery_chains.tcl`` decides and takes out the hold and repair buffers, restitches the
-       chains and writes the new chain file and the lists of removed cells and changed nets.
+     - ``eco/scripts/recovery_chains.tcl`` decides and takes out the hold buffers, restitches the chains and
+       writes the new chain file and the lists of removed cells and changed nets.
    * - place
      - ``eco/scripts/recovery_place.tcl`` takes the fill out and the wires off the changed nets and the nets of
-       resized cells, routes globally, puts back the repair buffers whose joined nets fall short, puts hold
-       buffers in front of the short scan inputs and legalizes the new cells with every start cell held.
+       resized cells, routes globally, puts repeaters on long scan hops and hold buffers in front of the short
+       scan inputs, and legalizes the new cells with every start cell held.
    * - detailed route
      - ``eco/scripts/recovery_route.tcl`` routes the unrouted nets in detail, again from the start for a net whose
        pin lost its access point, and puts back the start fill that no new cell covers.

@@ -15,8 +15,8 @@ gds = "build/recovery/6_final.gds"
 [frozen]
 start = "build/eco1/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["hold*", "place*"]
-reason = "the hold buffers that the restitched scan chains and the extracted hold slack no longer need, and the placement's repair buffers that the routed wires no longer need, are removed; no other start cell moves or goes"
+except = ["hold*", "wire*"]
+reason = "the hold buffers that the restitched scan chains and the extracted hold slack no longer need are removed, and the repeaters of the old scan hops that lost their loads; no other start cell moves or goes"
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -4,8 +4,10 @@ source flow/scripts/corners.tcl
 source eco/scripts/recovery_common.tcl
 set stage_start [clock seconds]
 
-# Hold margin in ps that a removal must leave, at SS and FF in both modes
-set hold_keep 6.0
+# Hold margin in ps that a removal must leave, at SS and FF in both modes, and
+# the wider one on paths into the banks, whose views are typical only
+set hold_keep 8.0
+set bank_hold_keep 15.0
 
 # Read the sized layout with release 1.1's extracted wires, which still fit,
 # since sizing changed no net
@@ -126,6 +128,7 @@ foreach row [recovery_read_table $recovery_dir/holds_start.tsv] {
     if {$now < $start_worst} {
         dict for {corner value} $slack { dict set slack $corner [expr {$value - ($start_worst - $now)}] }
     }
+    set keep [expr {[string match bank_* $class] ? $bank_hold_keep : $hold_keep}]
     set removed {}
     set spent {SS 0.0 TT 0.0 FF 0.0}
     foreach inst [lreverse $insts] {
@@ -133,7 +136,7 @@ foreach row [recovery_read_table $recovery_dir/holds_start.tsv] {
         set delay_ff [buffer_delay $inst ff]
         set fits 1
         foreach {corner delay} [list SS $delay_ss TT $delay_ss FF $delay_ff] {
-            if {[dict get $slack $corner] - [dict get $spent $corner] - $delay < $hold_keep} { set fits 0 }
+            if {[dict get $slack $corner] - [dict get $spent $corner] - $delay < $keep} { set fits 0 }
         }
         if {!$fits} break
         foreach {corner delay} [list SS $delay_ss TT $delay_ss FF $delay_ff] { dict set spent $corner [expr {[dict get $spent $corner] + $delay}] }
@@ -144,61 +147,6 @@ foreach row [recovery_read_table $recovery_dir/holds_start.tsv] {
 }
 puts "recovery chains: [llength $removals] hold buffers come off the $chain_count chains off the scan paths, $kept_chains chains keep all theirs"
 
-# Decide the repair buffers that the final wires no longer need: a buffer
-# that the placement's repair put on a net, other than a long wire's repeater, with the repair margin of setup
-# slack at every corner in both modes, where the path keeps the hold margin
-# without the buffer's delay and the joined net has at most the fanout limit
-# of loads. Neither neighbour of a removed buffer is removed too. The place
-# stage puts a buffer back where the joined net's slew or slack falls short.
-set repair_setup_margin 60.0
-set repair_hold_floor 30.0
-set repair_fanout_limit 12
-set table_setup {}
-foreach corner {SS TT FF} {
-    foreach mode {func shift} {
-        foreach row [recovery_read_table $recovery_dir/slack_start/${mode}_$corner.tsv] {
-            lassign $row name master setup hold
-            if {![regexp {^(place|rebuffer|split)[0-9]+$} $name]} continue
-            if {$setup ne "" && (![dict exists $table_setup $name] || $setup < [dict get $table_setup $name])} {
-                dict set table_setup $name $setup
-            }
-            set key [list $name $corner]
-            if {$hold ne "" && (![dict exists $table_hold $key] || $hold < [dict get $table_hold $key])} {
-                dict set table_hold $key $hold
-            }
-        }
-    }
-}
-set repair_removals {}
-set blocked {}
-foreach name [lsort [dict keys $table_setup]] {
-    set buffer [$block findInst $name]
-    if {$buffer eq "NULL" || ![string match BUF* [[$buffer getMaster] getName]]} continue
-    if {[dict exists $blocked $name] || [dict get $table_setup $name] < $repair_setup_margin} continue
-    set input [[$buffer findITerm A] getNet]
-    set output [[$buffer findITerm Y] getNet]
-    if {[llength [$input getBTerms]] > 0 || [llength [$output getBTerms]] > 0} continue
-    if {[$input getSigType] eq "CLOCK" || [$output getSigType] eq "CLOCK"} continue
-    set driver [recovery_driver $input]
-    if {$driver eq "NULL"} continue
-    if {[llength [$input getITerms]] + [llength [$output getITerms]] - 3 > $repair_fanout_limit} continue
-    set inst [get_cells [recovery_escaped $name]]
-    set fits 1
-    foreach corner {SS TT FF} scene {ss ss ff} {
-        set key [list $name $corner]
-        if {![dict exists $table_hold $key]} continue
-        set hold [dict get $table_hold $key]
-        if {$hold < $repair_hold_floor || $hold - [buffer_delay $inst $scene] < $hold_keep} { set fits 0 }
-    }
-    if {!$fits} continue
-    lappend repair_removals $inst
-    dict set blocked [[$driver getInst] getName] 1
-    foreach iterm [$output getITerms] {
-        dict set blocked [[$iterm getInst] getName] 1
-    }
-}
-puts "recovery chains: [llength $repair_removals] repair buffers come off nets that no longer need them"
-
 # Note the pins of every net before the edits
 set start_pins {}
 foreach net [$block getNets] {
@@ -208,38 +156,21 @@ foreach net [$block getNets] {
 # Take the decided buffers out: each one's loads move to its input net. A
 # buffer that drives a port stays.
 set removed_cells {}
-set joined_nets {}
-set repair_names {}
-foreach inst $repair_removals {
-    dict set repair_names [[sta::sta_to_db_inst $inst] getName] 1
-}
-set repair_records {}
-foreach inst [concat $removals $repair_removals] {
+foreach inst $removals {
     set buffer [sta::sta_to_db_inst $inst]
     set input [[$buffer findITerm A] getNet]
     set output [[$buffer findITerm Y] getNet]
     if {[llength [$output getBTerms]] > 0} continue
-    if {[dict exists $repair_names [$buffer getName]]} {
-        set loads {}
-        foreach iterm [$output getITerms] {
-            if {[$iterm getInst] ne $buffer} {
-                lappend loads "[recovery_plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
-            }
-        }
-        lappend repair_records [join [list [recovery_plain [$buffer getName]] [[$buffer getMaster] getName] \
-            {*}[$buffer getLocation] [$buffer getOrient] [recovery_plain [$input getName]] [join $loads ,]] \t]
-    }
     foreach iterm [$output getITerms] {
         if {[$iterm getInst] eq $buffer} continue
         $iterm disconnect
         $iterm connect $input
     }
     lappend removed_cells [recovery_plain [$buffer getName]]
-    lappend joined_nets [$input getName]
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $output
 }
-puts "recovery chains: [llength $removed_cells] hold and repair buffers taken out"
+puts "recovery chains: [llength $removed_cells] hold buffers taken out"
 
 # Restitch each chain by clock branch and placement. A chain keeps its
 # flops, its clock, its first and last flop and its order of active edges.
@@ -345,6 +276,7 @@ foreach record $chains {
 
 # Rewire each chain: the first SI keeps the net from scan_in, each QN feeds
 # the next SI, and the last flop, which keeps its place, still feeds scan_out
+set left_nets {}
 foreach record $chains new_record $new_chains {
     lassign $record chain clock names
     set new_names [lindex $new_record 2]
@@ -353,7 +285,9 @@ foreach record $chains new_record $new_chains {
     }
     set entry_net [[[$block findInst [recovery_escaped [lindex $names 0]]] findITerm SI] getNet]
     foreach name $names {
-        [[$block findInst [recovery_escaped $name]] findITerm SI] disconnect
+        set si [[$block findInst [recovery_escaped $name]] findITerm SI]
+        lappend left_nets [[$si getNet] getName]
+        $si disconnect
     }
     set previous $entry_net
     foreach name $new_names {
@@ -363,25 +297,27 @@ foreach record $chains new_record $new_chains {
     }
 }
 
-# Take out the hold buffers left without loads, and their nets
+# Take out the buffers that the old scan paths leave without loads, and their
+# nets: hold buffers and the repeaters of long hops, from the scan inputs back
 set orphans 0
-set found 1
-while {$found} {
-    set found 0
-    foreach inst [$block getInsts] {
-        if {![recovery_is_hold $inst]} continue
-        set net [recovery_output_net $inst]
-        if {$net ne "NULL" && ([llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1)} continue
-        lappend removed_cells [recovery_plain [$inst getName]]
-        odb::dbInst_destroy $inst
-        if {$net ne "NULL"} {
-            odb::dbNet_destroy $net
-        }
-        incr orphans
-        set found 1
+while {[llength $left_nets] > 0} {
+    set left_nets [lassign $left_nets name]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] != 1} continue
+    set driver [recovery_driver $net]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![regexp {^BUFx} [[$inst getMaster] getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    lappend removed_cells [recovery_plain [$inst getName]]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr orphans
+    if {$input ne "NULL"} {
+        lappend left_nets [$input getName]
     }
 }
-puts "recovery chains: $orphans hold buffers on the old scan paths taken out"
+puts "recovery chains: $orphans buffers of the old scan paths taken out"
 
 # List the nets whose pins changed, and the removed cells
 set changed_nets {}
@@ -393,10 +329,6 @@ foreach net [$block getNets] {
 }
 recovery_write_list $recovery_dir/recovery_chain_nets.txt $changed_nets
 recovery_write_list $recovery_dir/recovery_removed.txt $removed_cells
-recovery_write_list $recovery_dir/recovery_joined_nets.txt [lsort -unique $joined_nets]
-set channel [open $recovery_dir/recovery_repair_removed.txt w]
-puts $channel [join $repair_records \n]
-close $channel
 recovery_write_chains $new_chains $recovery_dir/scan_chains.json
 puts "recovery chains: [llength $changed_nets] nets changed pins, [llength $removed_cells] cells removed"
 report_cells "recovery chains"

@@ -95,59 +95,10 @@ pin_access
 global_route -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_corner_slack "recovery place: routed"
-
-# Put back each removed repair buffer, as it was, where its joined net now has
-# a slew above the limit at a load, or less than the setup margin at its
-# driver, both at SS
-set restore_slew 120.0
-set restore_setup 25.0
-set restored 0
-set checked 0
-global_route -start_incremental
-set channel [open $recovery_dir/recovery_repair_removed.txt]
-while {[gets $channel line] >= 0} {
-    if {$line eq ""} continue
-    lassign [split $line \t] name master_name x y orient input_name loads
-    set net [$block findNet [recovery_escaped $input_name]]
-    if {$net eq "NULL"} {
-        error "recovery place: joined net $input_name is gone"
-    }
-    incr checked
-    set worst_slew 0.0
-    set load_pins [split $loads ,]
-    foreach load $load_pins {
-        set slew [get_property [get_pins [recovery_escaped $load]] slew_max]
-        if {$slew ne "" && $slew > $worst_slew} { set worst_slew $slew }
-    }
-    set driver [recovery_driver $net]
-    set setup 1e30
-    if {$driver ne "NULL"} {
-        set pin [get_pins "[recovery_escaped [recovery_plain [[$driver getInst] getName]]]/[[$driver getMTerm] getName]"]
-        set slack [get_property $pin slack_max]
-        if {$slack ne ""} { set setup $slack }
-    }
-    if {$worst_slew <= $restore_slew && $setup >= $restore_setup} continue
-    set buffer [odb::dbInst_create $block [$db findMaster $master_name] [recovery_escaped $name]]
-    $buffer setOrient $orient
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    set output [odb::dbNet_create $block [recovery_escaped $name]_restored]
-    [$buffer findITerm Y] connect $output
-    foreach load $load_pins {
-        regexp {^(.*)/([^/]+)$} $load -> inst_name pin_name
-        set iterm [[$block findInst [recovery_escaped $inst_name]] findITerm $pin_name]
-        $iterm disconnect
-        $iterm connect $output
-    }
-    incr restored
-}
-close $channel
-global_connect
-global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
-puts "recovery place: $restored of $checked removed repair buffers put back"
-report_corner_slack "recovery place: repair buffers checked"
+set_case_analysis 0 [get_ports scan_en]
+report_checks -path_delay max -scenes ss -group_path_count 10 -endpoint_path_count 1 -format end -slack_max 0.02
+report_checks -path_delay max -scenes ss -fields {fanout cap slew} -format full_clock_expanded
+unset_case_analysis [get_ports scan_en]
 
 # Worst hold slack at a pin over SS and FF, in ps
 proc pin_hold {pin} {
@@ -189,6 +140,40 @@ proc repair_scan_hold {round} {
     puts "recovery place: round $round, $repaired scan inputs short of $scan_hold_target ps, $added hold buffers in all"
     return $repaired
 }
+# Put a repeater halfway along each scan hop whose slew at the scan input is
+# above the limit at SS, with room below Liberty's 320 ps: a restitched hop
+# that crosses the core has lost the repeater of its old path
+set scan_slew_limit 250.0
+set repeater_master [$db findMaster BUFx4f_ASAP7_75t_R]
+global_route -start_incremental
+set repeaters 0
+foreach record $chains {
+    foreach name [lindex $record 2] {
+        set slew [get_property [get_pins [recovery_escaped $name]/SI] slew_max]
+        if {$slew eq "" || $slew <= $scan_slew_limit} continue
+        set inst [$block findInst [recovery_escaped $name]]
+        set si [$inst findITerm SI]
+        set net [$si getNet]
+        set driver [[recovery_driver $net] getInst]
+        lassign [$inst getLocation] x1 y1
+        lassign [$driver getLocation] x0 y0
+        incr repeaters
+        set repeater [odb::dbInst_create $block $repeater_master recovery_scan_repeater$repeaters]
+        $si disconnect
+        [$repeater findITerm A] connect $net
+        set net [odb::dbNet_create $block recovery_scan_repeater_net$repeaters]
+        [$repeater findITerm Y] connect $net
+        $si connect $net
+        $repeater setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+        $repeater setPlacementStatus PLACED
+    }
+}
+global_connect
+legalize_new_cells
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+puts "recovery place: $repeaters repeaters on scan hops with a slew above $scan_slew_limit ps"
+
 for {set round 1} {$round <= 3} {incr round} {
     global_route -start_incremental
     set repaired [repair_scan_hold $round]

@@ -11,6 +11,10 @@ set touch_margin 30.0
 set setup_keep 25.0
 set hold_keep 5.0
 
+# Slew in ps that a changed cell may drive at SS, or 10% above its own start
+# slew if that was higher
+set slew_keep 150.0
+
 # Read release 1.1's routed layout at SS and FF with its extracted wires, in
 # the functional mode as sign-off times it. Changes of master keep every net,
 # so the extracted wires stay valid.
@@ -83,6 +87,16 @@ proc slack_now {inst} {
     return [list $setup $hold]
 }
 
+# Worst slew at a cell's outputs now, in ps
+proc output_slew {inst} {
+    set slew 0.0
+    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+        set value [get_property $pin slew_max]
+        if {$value ne "" && $value > $slew} { set slew $value }
+    }
+    return $slew
+}
+
 # The cells that drive a cell's inputs
 proc fanin_cells {inst} {
     set cells {}
@@ -100,7 +114,7 @@ proc fanin_cells {inst} {
 # cell driving it there, until none does. Returns the number kept.
 set changed {}
 proc try_batch {changes check_fanin} {
-    global setup_keep hold_keep changed
+    global setup_keep hold_keep slew_keep changed
     set watched {}
     foreach {inst new_cell} $changes {
         set cells [list $inst]
@@ -115,6 +129,10 @@ proc try_batch {changes check_fanin} {
             }
         }
     }
+    set slew_before {}
+    foreach {inst new_cell} $changes {
+        dict set slew_before $inst [output_slew $inst]
+    }
     set old {}
     foreach {inst new_cell} $changes {
         dict set old $inst [get_property $inst ref_name]
@@ -126,7 +144,7 @@ proc try_batch {changes check_fanin} {
         set undone {}
         foreach inst $live {
             lassign [slack_now $inst] setup hold
-            set good [expr {$setup >= $setup_keep}]
+            set good [expr {$setup >= $setup_keep && [output_slew $inst] <= max($slew_keep, 1.1 * [dict get $slew_before $inst])}]
             foreach cell [dict get $watched $inst] {
                 if {!$good} break
                 set hold [lindex [slack_now $cell] 1]
