@@ -850,6 +850,12 @@ Stages
    * - detailed route
      - ``eco/scripts/recovery_route.tcl`` routes the unrouted nets in detail, again from the start for a net whose
        pin lost its access point, and puts back the start fill that no new cell covers.
+   * - hold repair
+     - ``eco/scripts/recovery_hold.tcl`` extracts the routed layout and times it at SS and FF as sign-off times
+       the functional mode. Each register or bank input below 5 ps of hold slack gets hold buffers in front of
+       it, one for each 7 ps that it lacks, legalized with every other cell held, and the detailed route runs
+       again on the changed nets. Global route had passed the scan inputs at 10 ps, and the extracted wires
+       still left some short.
    * - finish
      - The flow's finishing stage fills the gaps, traces every chain against the recovery's chain file and
        writes the final views, and the DEF is streamed to GDS.

@@ -25,6 +25,7 @@ $(eval $(call stage_stamp,recovery_size,eco/scripts/recovery_size.tcl $(RECOVERY
 $(eval $(call stage_stamp,recovery_chains,eco/scripts/recovery_chains.tcl $(RECOVERY_COMMON)))
 $(eval $(call stage_stamp,recovery_place,eco/scripts/recovery_place.tcl $(RECOVERY_COMMON)))
 $(eval $(call stage_stamp,recovery_route,eco/scripts/recovery_route.tcl eco/scripts/recovery_route.sh $(RECOVERY_COMMON)))
+$(eval $(call stage_stamp,recovery_hold,eco/scripts/recovery_hold.tcl $(RECOVERY_COMMON)))
 $(eval $(call stage_stamp,recovery_finish,flow/scripts/finish.tcl $(RECOVERY_COMMON)))
 
 # Slack of every cell in each mode at each corner, each in a session of its
@@ -71,8 +72,24 @@ $(RECOVERY_BUILD)/recovery_groute.odb: $(RECOVERY_BUILD)/recovery_chains.odb $(F
 	grep '^recovery place:' $(RECOVERY_BUILD)/logs/recovery_place.log
 
 # Detailed routing of the changed nets, and the fill put back
-$(RECOVERY_BUILD)/9_route.odb: $(RECOVERY_BUILD)/recovery_groute.odb $(FLOW_STAMPS)/recovery_route
-	eco/scripts/recovery_route.sh $(RECOVERY_BUILD) env $(RECOVERY_ENV) openroad -exit -no_init -threads $(RECOVERY_THREADS)
+$(RECOVERY_BUILD)/recovery_routed.odb: $(RECOVERY_BUILD)/recovery_groute.odb $(FLOW_STAMPS)/recovery_route
+	RECOVERY_ROUTE_IN=recovery_groute.odb RECOVERY_ROUTE_OUT=recovery_routed.odb RECOVERY_ROUTE_FILL=recovery_fill.txt \
+		RECOVERY_ROUTE_LOG=recovery_route eco/scripts/recovery_route.sh $(RECOVERY_BUILD) \
+		env $(RECOVERY_ENV) openroad -exit -no_init -threads $(RECOVERY_THREADS)
+
+# Hold repair on the extracted routed layout, and its detailed routing
+$(RECOVERY_BUILD)/recovery_hold_groute.odb: $(RECOVERY_BUILD)/recovery_routed.odb $(FLOW_STAMPS)/recovery_hold
+	RECOVERY_HOLD_STEP=find $(RECOVERY_OPENROAD) -log $(RECOVERY_BUILD)/logs/recovery_hold_find.log eco/scripts/recovery_hold.tcl > /dev/null || \
+		{ tail -n 20 $(RECOVERY_BUILD)/logs/recovery_hold_find.log; exit 1; }
+	grep '^recovery hold:' $(RECOVERY_BUILD)/logs/recovery_hold_find.log
+	RECOVERY_HOLD_STEP=repair $(RECOVERY_OPENROAD) -log $(RECOVERY_BUILD)/logs/recovery_hold.log eco/scripts/recovery_hold.tcl > /dev/null || \
+		{ tail -n 20 $(RECOVERY_BUILD)/logs/recovery_hold.log; exit 1; }
+	grep '^recovery hold:' $(RECOVERY_BUILD)/logs/recovery_hold.log
+
+$(RECOVERY_BUILD)/9_route.odb: $(RECOVERY_BUILD)/recovery_hold_groute.odb $(FLOW_STAMPS)/recovery_route
+	RECOVERY_ROUTE_IN=recovery_hold_groute.odb RECOVERY_ROUTE_OUT=9_route.odb RECOVERY_ROUTE_FILL=recovery_hold_fill.txt \
+		RECOVERY_ROUTE_LOG=recovery_hold_route eco/scripts/recovery_route.sh $(RECOVERY_BUILD) \
+		env $(RECOVERY_ENV) openroad -exit -no_init -threads $(RECOVERY_THREADS)
 
 # Fill, chain trace and final views by the flow's finishing stage
 $(RECOVERY_BUILD)/6_final.odb $(RECOVERY_BUILD)/6_final.def $(RECOVERY_BUILD)/6_final.v &: $(RECOVERY_BUILD)/9_route.odb \

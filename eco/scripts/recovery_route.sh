@@ -4,7 +4,7 @@
 set -u
 recovery_dir=$1
 shift
-log=$recovery_dir/logs/recovery_route.log
+log=$recovery_dir/logs/${RECOVERY_ROUTE_LOG:-recovery_route}.log
 no_access=$recovery_dir/recovery_no_access.txt
 rm -f "$no_access"
 

@@ -4,13 +4,16 @@ source flow/scripts/corners.tcl
 source eco/scripts/recovery_common.tcl
 set stage_start [clock seconds]
 
-# Read the global route
-puts "recovery route: reading $recovery_dir/recovery_groute.odb"
-load_backend_stage $recovery_dir/recovery_groute.odb
+# Read the global route of this pass, the place stage's or the hold repair's
+set route_in $recovery_dir/$::env(RECOVERY_ROUTE_IN)
+set route_out $recovery_dir/$::env(RECOVERY_ROUTE_OUT)
+set fill_list $recovery_dir/$::env(RECOVERY_ROUTE_FILL)
+puts "recovery route: reading $route_in"
+load_backend_stage $route_in
 load_backend_timing
 set block [ord::get_db_block]
 if {![grt::have_routes]} {
-    error "recovery route: $recovery_dir/recovery_groute.odb holds no global route"
+    error "recovery route: $route_in holds no global route"
 }
 file mkdir $recovery_dir/reports
 set drc_report $recovery_dir/reports/recovery_droute_drc.rpt
@@ -64,7 +67,7 @@ foreach inst [$block getInsts] {
 puts "recovery route: [dict size $changed_rows] rows hold new, resized or moved cells"
 
 # Put back the start fill that no such cell covers, and fill the gaps left
-set channel [open $recovery_dir/recovery_fill.txt]
+set channel [open $fill_list]
 set restored 0
 set dropped 0
 while {[gets $channel line] >= 0} {
@@ -94,6 +97,6 @@ while {[gets $channel line] >= 0} {
 close $channel
 puts "recovery route: put back $restored fill cells, $dropped are covered"
 
-# Save for the flow's finishing stage, which fills the remaining gaps
-write_db $recovery_dir/9_route.odb
-puts "recovery route: wrote $recovery_dir/9_route.odb in [expr {[clock seconds] - $stage_start}] s"
+# Save for the next stage; the flow's finishing stage fills the remaining gaps
+write_db $route_out
+puts "recovery route: wrote $route_out in [expr {[clock seconds] - $stage_start}] s"

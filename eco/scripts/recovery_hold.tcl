@@ -1,0 +1,134 @@
+# Recovery hold repair on the routed layout
+
+source flow/scripts/corners.tcl
+source eco/scripts/recovery_common.tcl
+set stage_start [clock seconds]
+
+# Hold slack in ps that every register and bank input must have at SS and FF
+# in the extracted layout, and the early delay of one hold buffer at FF that
+# sizes a repair
+set hold_target 5.0
+set hold_buffer_delay 7.0
+
+# The repair runs in two sessions. The first extracts the routed layout and
+# times it as sign-off times the functional mode, where the scan inputs are
+# timed too, and lists the short inputs. The second edits a fresh copy of the
+# layout, since the extracted network that the first leaves in the database
+# must not outlive an edit of its nets.
+set short_list $recovery_dir/recovery_hold_short.txt
+if {$::env(RECOVERY_HOLD_STEP) eq "find"} {
+    puts "recovery hold: reading $recovery_dir/recovery_routed.odb"
+    load_corners
+    read_db $recovery_dir/recovery_routed.odb
+    set ::clock_tree_built 1
+    set ::env(SIGNOFF_MODE) func
+    read_sdc $func_sdc
+    unset ::env(SIGNOFF_MODE)
+    file mkdir $recovery_dir/reports
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    set spef $recovery_dir/reports/recovery_routed.spef
+    write_spef $spef
+    read_spef -corner ss $spef
+    read_spef -corner ff $spef
+    report_corner_slack "recovery hold: routed"
+
+    # List the register and bank inputs short of the target
+    set channel [open $short_list w]
+    set count 0
+    foreach pin [get_pins -hierarchical */*] {
+        if {[get_property $pin direction] ne "input" || [get_property $pin is_clock]} continue
+        set slack [get_property $pin slack_min]
+        if {$slack eq "" || $slack >= $hold_target} continue
+        set cell [get_property [get_cells -of_objects $pin] ref_name]
+        if {![regexp {^(SDF|DFF|fakeregfile)} $cell]} continue
+        puts $channel [list [recovery_plain [get_full_name $pin]] $slack]
+        incr count
+    }
+    close $channel
+    puts "recovery hold: $count register and bank inputs below $hold_target ps"
+    return
+}
+
+# Read the routed layout again, without the extracted network
+puts "recovery hold: reading $recovery_dir/recovery_routed.odb"
+load_backend_stage $recovery_dir/recovery_routed.odb
+set db [ord::get_db]
+set block [ord::get_db_block]
+set short {}
+set channel [open $short_list]
+while {[gets $channel line] >= 0} {
+    if {$line ne ""} { lappend short $line }
+}
+close $channel
+
+# Take out the fill, noting each cell, so that the fill that no new cell
+# covers goes back as it was
+set channel [open $recovery_dir/recovery_hold_fill.txt w]
+set fill_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[lsearch -exact $filler_masters [$master getName]] < 0} continue
+    puts $channel [list [recovery_plain [$inst getName]] [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+    odb::dbInst_destroy $inst
+    incr fill_count
+}
+close $channel
+puts "recovery hold: took out $fill_count fill cells"
+
+# Put hold buffers in front of each short input, next to its cell, and take
+# the wires off the nets that change
+set hold_master [$db findMaster $hold_buffer]
+set added 0
+foreach entry $short {
+    lassign $entry name slack
+    set count [expr {int(ceil(($hold_target - $slack) / $hold_buffer_delay))}]
+    regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
+    set inst [$block findInst [recovery_escaped $inst_name]]
+    set iterm [$inst findITerm $pin_name]
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    $iterm disconnect
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [lindex [$inst getLocation] 1]
+    for {set i 0} {$i < $count} {incr i} {
+        incr added
+        set buffer [odb::dbInst_create $block $hold_master recovery_hold_eco$added]
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block recovery_hold_eco_net$added]
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+    }
+    $iterm connect $net
+}
+global_connect
+puts "recovery hold: $added hold buffers in front of [llength $short] inputs"
+
+# Legalize the new buffers with every other cell held
+set held {}
+foreach inst [$block getInsts] {
+    if {[string match recovery_hold_eco* [$inst getName]]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Route globally, for the guides of the new and changed nets
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+pin_access
+global_route -allow_congestion -verbose
+report_cells "recovery hold"
+
+# Save
+write_db $recovery_dir/recovery_hold_groute.odb
+puts "recovery hold: wrote $recovery_dir/recovery_hold_groute.odb after [expr {[clock seconds] - $stage_start}] s"

@@ -118,10 +118,15 @@ KLayout's Python module (`$PYTHON_EXE`) and Python 3 with NumPy. Nothing is fetc
 | `make handoff` | the hand-off views in `build/flow/handoff`: GDS, abstract LEF, netlist, SPEF and Liberty at SS and FF, each mode's SDC per corner with its port budgets resolved, and the lane skew reports at SS and FF, each read back |
 | `make eco1` | ECO 1 on release 1.0's layout: patched copy, synthesis, cone copy, legalization and repair of the new cells, incremental routing, fill and GDS in `build/eco1` |
 | `make eco1-bench`, `make eco1-function` | the bench, or the bench with mutants and coverage, of `signoff/trb_eco1.toml` on the patched copy |
-| `make eco1-own-checks` | the project's own checks on the ECO layout, and the hand-off views in `build/eco1/handoff` |
+| `make eco1-own-checks` | the project's own checks on the ECO layout |
+| `make eco1-handoff` | the hand-off views of the ECO layout in `build/eco1/handoff`, as release 1.1 handed them off |
+| `make recovery` | the power and area recovery on the ECO layout: slack tables, threshold voltage and size, hold buffers and scan chain restitch, legalization and global route, detailed route, hold repair on the extracted layout and its routing, fill and GDS in `build/recovery` |
+| `make recovery-measure` | power by group, hold buffers by path class and the cells with room, on release 1.1's layout (`RECOVERY_MEASURED=start`, needs the ECO configuration's sign-off run for its activity) or the recovered one (`final`, needs the recovery's) |
+| `make recovery-own-checks` | the project's own checks on the recovered layout, and the hand-off views in `build/recovery/handoff` |
+| `make recovery-picture` | the layout picture by unit of the recovered layout, `runs/layout_recovery.png` |
 | `eco/tests/drop_latency_probe.sh` | the drop report's latency over the patched overflow run, against the 200-cycle bound |
 | `eco/tests/release_rtl_drop.sh` | the patched overflow run on release 1.0's RTL, which must fail as a silent drop |
-| `make signoff` | everything from a clean checkout: release 1.0 to GDS, then ECO 1 on it, `signoff run` on `signoff/trb.toml` and `signoff/trb_eco1.toml`, the project's own checks on both layouts (placement gate with utilization and SLVT share, clock report, four-state simulation, scan shift simulation) and the hand-off views of the ECO layout |
+| `make signoff` | everything from a clean checkout: release 1.0 to GDS, then ECO 1 on it and the recovery on that, `signoff run` on `signoff/trb.toml`, `signoff/trb_eco1.toml` and `signoff/trb_recovery.toml`, the project's own checks on all three layouts (placement gate with utilization and SLVT share, clock report, four-state simulation, scan shift simulation) and the hand-off views of the recovered layout |
 | `scripts/xsim.sh` | four-state Icarus simulation after reset |
 | `scripts/scan_shift.sh NETLIST CHAINS` | shifts a pattern through every scan chain |
 
