@@ -47,7 +47,7 @@ if {$::env(RECOVERY_HOLD_STEP) eq "find"} {
     }
     close $channel
     puts "recovery hold: $count register and bank inputs below $hold_target ps"
-    return
+    exit
 }
 
 # Read the routed layout again, without the extracted network
