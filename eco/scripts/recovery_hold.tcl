@@ -10,6 +10,55 @@ set stage_start [clock seconds]
 set hold_target 5.0
 set hold_buffer_delay 7.0
 
+# Put the lane capture data paths back to release 1.1's masters: the
+# buffers from each rx_data and rx_frame pin to its capture flop, and the
+# flop. The size stage moved them to RVT, which stretched the pin-to-D delay
+# beyond its 40 ps window at SS. Each change is of threshold flavour only, so
+# no wire changes.
+proc restore_lane_capture {} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set start_db [odb::dbDatabase_create]
+    odb::read_db $start_db $::recovery_start_db
+    set start_block [[$start_db getChip] getBlock]
+    set queue {}
+    foreach bterm [$block getBTerms] {
+        if {[regexp {^rx_(data|frame)} [$bterm getName]]} {
+            lappend queue [$bterm getNet]
+        }
+    }
+    set restored 0
+    set seen {}
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set name [$inst getName]
+            if {[dict exists $seen $name]} continue
+            dict set seen $name 1
+            set master_name [[$inst getMaster] getName]
+            set is_path [regexp {^(BUF|INV)x} $master_name]
+            set is_capture [string match {g_lane*u_capture*} [recovery_plain $name]]
+            if {!$is_path && !$is_capture} continue
+            set start [$start_block findInst $name]
+            if {$start ne "NULL" && [[$start getMaster] getName] ne $master_name} {
+                set master [$db findMaster [[$start getMaster] getName]]
+                if {[$master getWidth] != [[$inst getMaster] getWidth]} {
+                    error "recovery hold: $name changed width, not only flavour"
+                }
+                $inst swapMaster $master
+                incr restored
+            }
+            if {$is_path} {
+                lappend queue [recovery_output_net $inst]
+            }
+        }
+    }
+    odb::dbDatabase_destroy $start_db
+    puts "recovery hold: $restored lane capture cells back to release 1.1's masters"
+}
+
 # The repair runs in two sessions. The first extracts the routed layout and
 # times it as sign-off times the functional mode, where the scan inputs are
 # timed too, and lists the short inputs. The second edits a fresh copy of the
@@ -20,6 +69,7 @@ if {$::env(RECOVERY_HOLD_STEP) eq "find"} {
     puts "recovery hold: reading $recovery_dir/recovery_routed.odb"
     load_corners
     read_db $recovery_dir/recovery_routed.odb
+    restore_lane_capture
     set ::clock_tree_built 1
     set ::env(SIGNOFF_MODE) func
     read_sdc $func_sdc
@@ -53,6 +103,7 @@ if {$::env(RECOVERY_HOLD_STEP) eq "find"} {
 # Read the routed layout again, without the extracted network
 puts "recovery hold: reading $recovery_dir/recovery_routed.odb"
 load_backend_stage $recovery_dir/recovery_routed.odb
+restore_lane_capture
 set db [ord::get_db]
 set block [ord::get_db_block]
 set short {}

@@ -87,6 +87,11 @@ def main():
             hold_names.add(member)
             hold_class[member] = chain["class"]
 
+    # The recovery's own hold buffers, which the chain table of the flow's
+    # hold buffers leaves out
+    own_holds = {row["instance"] for row in power if row["instance"].startswith("recovery_hold")}
+    hold_names |= own_holds
+
     # Scan enable tree: buffers fed from scan_en, named by the flow
     scan_enable = {row["instance"] for row in power if row["instance"].startswith("scan_en")}
 
@@ -182,6 +187,12 @@ def main():
         lines.append(f"{CLASS_TITLES.get(key, key):<44} {entry['chains']:>6} {entry['buffers']:>7} {entry['area']:>8.1f} "
                      f"{entry['power'] * 1e3:>6.3f} {slack[0] if slack else 0:>6.1f} "
                      f"{statistics.median(slack) if slack else 0:>6.1f} {room:>5}")
+    own = [row for row in power if row["instance"] in own_holds]
+    own_area = sum(float(row["area_um2"]) for row in own)
+    own_power = sum(float(row["internal_w"]) + float(row["switching_w"]) + float(row["leakage_w"]) for row in own)
+    own_title = "the recovery's own, in front of short inputs"
+    lines.append(f"{own_title:<44} {'':>6} {len(own):>7} {own_area:>8.1f} "
+                 f"{own_power * 1e3:>6.3f}")
     lines.append("")
 
     # Cells with room at every corner in both modes
