@@ -798,16 +798,18 @@ the trials that chose the settings, taken at SS on release 1.1's activity before
        setup slack at SS, the cell keeps 5 ps of hold slack at FF, and its output slew stays within 150 ps at SS,
        or within 10% of its own where that was higher. Cells below 30 ps are not touched, so the
        bank write gate enables, at +17.9 ps, keep theirs. The clock tree's buffers and gates, the banks, the scan
-       enable tree and the synchronizers are left out. The pin shapes do not change, so no net is routed again.
-     - About 3,200 SLVT and 5,500 LVT logic cells and 11,700 registers, about 1.8 mW
+       enable tree and the synchronizers are left out. The hold stage puts the lane capture data paths back to
+       release 1.1's flavours, since RVT there stretched the pin-to-D delay beyond its window. The pin shapes do not change, so no net is routed again.
+     - 3,188 SLVT and 4,897 LVT logic cells and 10,742 registers. With sizing, the logic's 26.55 mW fell to
+       25.02 mW on release 1.1's extracted wires
    * - Sizing
      - The same cells move one drive down where the smaller cell is also narrower, and the cells driving them
        keep their hold margin. The cell keeps its origin.
-     - About 2,000 cells, 47 um2 and part of the 1.95 mW that the two give together
+     - 1,560 cells, 38 um2
    * - Hold buffers off the scan paths
      - A chain of hold buffers loses buffers from its tail while its worst slack, less their delays at SS and FF,
        keeps 8 ps at every corner in both modes, and 15 ps on paths into the banks, whose views are typical only.
-     - About 450 buffers, 33 um2
+     - 198 buffers, 14 um2
    * - Scan chain restitch
      - Each chain keeps its flops, its clock, its first and last flop and its order of active edges. Within each
        run of one edge, the next flop is the nearest one left, and a flop on another clock net, or whose clock
@@ -851,8 +853,9 @@ Stages
      - ``eco/scripts/recovery_route.tcl`` routes the unrouted nets in detail, again from the start for a net whose
        pin lost its access point, and puts back the start fill that no new cell covers.
    * - hold repair
-     - ``eco/scripts/recovery_hold.tcl`` extracts the routed layout and times it at SS and FF as sign-off times
-       the functional mode. Each register or bank input below 5 ps of hold slack gets hold buffers in front of
+     - ``eco/scripts/recovery_hold.tcl`` first puts every cell from an ``rx_data`` or ``rx_frame`` pin to its
+       capture flop, and the flop, back to release 1.1's master, a change of flavour only. It then extracts the
+       routed layout and times it at SS and FF as sign-off times the functional mode. Each register or bank input below 5 ps of hold slack gets hold buffers in front of
        it, one for each 7 ps that it lacks, legalized with every other cell held, and the detailed route runs
        again on the changed nets. Global route had passed the scan inputs at 10 ps, and the extracted wires
        still left some short.
