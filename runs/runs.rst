@@ -196,3 +196,30 @@ that the stage does not give.
      - 0
      - 9,870
      - Release 1.1
+   * - recovery, first whole run (working build, files of 0635a1a, on release 1.1's database)
+     - GDS and sign-off, SIGNOFF FAIL on the two goals and the record; own clock report failed on lane pin-to-D
+     - +5.9
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 9,673
+     - Power and area recovery
+   * - release 1.2: make signoff in a clean checkout at 1c10219 (224 minutes, 8 threads)
+     - GDS, sign-off of three configurations and hand-off; PASS, PASS, and FAIL on the record with the goals open
+     - +5.9
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 9,673
+     - Release 1.2
+   * - release 1.2: signoff run --record on that build, then signoff run in the clean checkout at f05a9c1
+     - sign-off of the recovered layout, SIGNOFF OPEN on the two pending goals
+     - +5.9
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 9,673
+     - Release 1.2
