@@ -806,6 +806,15 @@ the trials that chose the settings, taken at SS on release 1.1's activity before
      - The same cells move one drive down where the smaller cell is also narrower, and the cells driving them
        keep their hold margin. The cell keeps its origin.
      - 1,560 cells, 38 um2
+   * - Narrow drives
+     - The same cells in the XNOR2, XOR2, AOI21, OAI21, AOI22, OAI22, AOI211 and AOI221 families move to the
+       kit's drive below x1 (xp5 or xp33) where that cell is narrower, under the same margins and slew bound, in
+       two steps. The flow bars these drives at placement to ease congestion; here each keeps its origin in the
+       routed layout and frees room, and its nets are routed again. The NAND2, NOR2, NAND3 and NOR3 gates are left
+       as they are: narrowing them gave 0.029 um2 and 0.01 to 0.03 uW each, for two rerouted nets each.
+     - About 6,800 gates. A trial on release 1.1's extracted wires that narrowed every family changed 13,608
+       cells, took 452 um2 off and the logic from 24.99 to 23.92 mW; the XNOR2 and XOR2 gates gave 0.61 mW of
+       it and the listed families about 250 um2
    * - Hold buffers off the scan paths
      - A chain of hold buffers loses buffers from its tail while its worst slack, less their delays at SS and FF,
        keeps 8 ps at every corner in both modes, and 15 ps on paths into the banks, whose views are typical only.
@@ -840,8 +849,8 @@ Stages
        and corner, and writes each cell's worst setup and hold slack.
    * - size
      - ``eco/scripts/recovery_size.tcl`` reads the layout at SS and FF with the extracted wires, which still fit,
-       and changes threshold voltage and size in batches. After each batch every changed cell that misses a
-       margin is put back, until none does.
+       and changes threshold voltage, size and then narrow drives in batches. After each batch every changed cell
+       that misses a margin is put back, until none does.
    * - chains
      - ``eco/scripts/recovery_chains.tcl`` decides and takes out the hold buffers, restitches the chains and
        writes the new chain file and the lists of removed cells and changed nets.
@@ -855,7 +864,10 @@ Stages
    * - hold repair
      - ``eco/scripts/recovery_hold.tcl`` first puts every cell from an ``rx_data`` or ``rx_frame`` pin to its
        capture flop, and the flop, back to release 1.1's master, a change of flavour only. It then extracts the
-       routed layout and times it at SS and FF as sign-off times the functional mode. Each register or bank input below 5 ps of hold slack gets hold buffers in front of
+       routed layout and times it at SS and FF as sign-off times the functional mode. On each path below 10 ps
+       of setup slack at SS, with ``scan_en`` at 0, the three slowest cells not yet changed move one flavour
+       faster, in rounds until none is below, at most 400 cells; the narrowed gates' nets were routed again after
+       the size stage judged them on release 1.1's wires. Each register or bank input below 5 ps of hold slack gets hold buffers in front of
        it, one for each 7 ps that it lacks, legalized with every other cell held, and the detailed route runs
        again on the changed nets. Global route had passed the scan inputs at 10 ps, and the extracted wires
        still left some short.
@@ -865,7 +877,9 @@ Stages
 
 ``signoff/trb_recovery.toml`` signs the recovery off. Its ``[frozen]`` table starts from release 1.1's routed
 database and keeps the ports, pins, pin order, outline, placement and clock tree, with the removed buffers as
-its only exception. Its goals were written before the first run.
+its only exception. Its goals were written before the first run. The bounds on resized cells and rerouted nets
+were raised from 21,000 and 20,000 to 26,000 and 32,000 for the narrow drives, from the trial's counts, as the
+run that added them began.
 
 Verification
 ============

@@ -103,8 +103,11 @@ max = 9574
 # The stages' own bounds, from the plan: hold buffers in front of the short
 # scan inputs and buffers from the slew repair of joined nets; about 450 hold
 # buffers off the scan paths, 2,100 on them and 1,100 repair buffers removed;
-# about 20,000 cells changed in flavour or size; nothing moved; about 13,000
-# changed nets with room for the neighbours that the detailed router moves
+# about 17,000 cells changed in flavour or size and about 6,800 XNOR2, XOR2,
+# AOI and OAI gates narrowed; nothing moved; about 14,000 changed nets and
+# 14,400 more on the narrowed gates, with room for the neighbours that the detailed
+# router moves. The plan without narrow drives bounded resized cells at
+# 21,000 and rerouted nets at 20,000.
 [[goal]]
 figure = "cells_added"
 max = 800
@@ -119,8 +122,8 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 21000
+max = 26000
 
 [[goal]]
 figure = "nets_rerouted"
-max = 20000
+max = 32000

@@ -10,6 +10,11 @@ set stage_start [clock seconds]
 set hold_target 5.0
 set hold_buffer_delay 7.0
 
+# Setup slack in ps that every path must keep at SS in the extracted layout,
+# and the most cells that the setup repair may change
+set setup_target 10.0
+set setup_limit 400
+
 # Put the lane capture data paths back to release 1.1's masters: the
 # buffers from each rx_data and rx_frame pin to its capture flop, and the
 # flop. The size stage moved them to RVT, which stretched the pin-to-D delay
@@ -41,6 +46,7 @@ proc restore_lane_capture {} {
             set is_path [regexp {^(BUF|INV)x} $master_name]
             set is_capture [string match {g_lane*u_capture*} [recovery_plain $name]]
             if {!$is_path && !$is_capture} continue
+            dict set ::lane_capture_cells [recovery_plain $name] 1
             set start [$start_block findInst $name]
             if {$start ne "NULL" && [[$start getMaster] getName] ne $master_name} {
                 set master [$db findMaster [[$start getMaster] getName]]
@@ -59,12 +65,78 @@ proc restore_lane_capture {} {
     puts "recovery hold: $restored lane capture cells back to release 1.1's masters"
 }
 
+set lane_capture_cells {}
+
+# Setup on the extracted layout. The size stage judged its changes on release
+# 1.1's wires, and the nets of narrowed cells were routed again. On each path
+# below the setup target at SS, the three cells with the longest delays that
+# are not yet changed move one flavour faster, RVT to LVT or LVT to SLVT, in
+# rounds until no path is below the target. The clock network, the banks,
+# clock gates, ties and the lane capture paths are left alone. A change of
+# flavour keeps every pin shape, so no net changes and the extracted wires
+# stay valid. scan_en is held at 0, as sign-off's functional mode holds it;
+# the shift mode's paths have more than 60 ps at SS. Returns the changes,
+# instance and new master.
+proc setup_repair {} {
+    global setup_target setup_limit
+    set clock_cells [recovery_clock_cells]
+    set swaps {}
+    set_case_analysis 0 [get_ports scan_en]
+    for {set round 1} {$round <= 8} {incr round} {
+        set ends [find_timing_paths -path_delay max -scenes ss -group_path_count 5000 -endpoint_path_count 1 \
+            -slack_max $setup_target]
+        if {[llength $ends] == 0} break
+        set changed 0
+        set worst 1e30
+        foreach path_end $ends {
+            set slack [get_property $path_end slack]
+            if {$slack < $worst} { set worst $slack }
+            set stages {}
+            set previous ""
+            foreach point [get_property $path_end points] {
+                set pin [get_property $point pin]
+                set arrival [get_property $point arrival]
+                if {$previous ne "" && [get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+                    lappend stages [list [expr {$arrival - $previous}] [get_cells -of_objects $pin]]
+                }
+                set previous $arrival
+            }
+            set taken 0
+            foreach stage [lsort -real -decreasing -index 0 $stages] {
+                if {$taken == 3} break
+                set inst [lindex $stage 1]
+                set name [get_full_name $inst]
+                set cell [get_property $inst ref_name]
+                if {[dict exists $swaps $name] || [dict exists $::lane_capture_cells [recovery_plain $name]]} continue
+                if {![regexp {^([A-Z0-9a-z]+)_ASAP7_75t_(R|L)$} $cell -> base flavour]} continue
+                if {[regexp {^(TIE|ICG|TAP|FILLER|DECAP)} $cell]} continue
+                if {[dict exists $clock_cells [[sta::sta_to_db_inst $inst] getName]]} continue
+                set faster ${base}_ASAP7_75t_[expr {$flavour eq "R" ? "L" : "SL"}]
+                replace_cell $inst [lindex [get_lib_cells */$faster] 0]
+                dict set swaps $name $faster
+                incr changed
+                incr taken
+            }
+        }
+        puts [format "recovery hold: setup round %d, %d endpoints below %.1f ps at SS, worst %.1f ps, %d cells one flavour faster" \
+            $round [llength $ends] $setup_target $worst $changed]
+        if {[dict size $swaps] > $setup_limit} {
+            error "recovery hold: setup repair changed more than $setup_limit cells"
+        }
+        if {$changed == 0} break
+    }
+    unset_case_analysis [get_ports scan_en]
+    report_corner_slack "recovery hold: setup repaired"
+    return $swaps
+}
+
 # The repair runs in two sessions. The first extracts the routed layout and
 # times it as sign-off times the functional mode, where the scan inputs are
 # timed too, and lists the short inputs. The second edits a fresh copy of the
 # layout, since the extracted network that the first leaves in the database
 # must not outlive an edit of its nets.
 set short_list $recovery_dir/recovery_hold_short.txt
+set setup_list $recovery_dir/recovery_setup_swaps.txt
 if {$::env(RECOVERY_HOLD_STEP) eq "find"} {
     puts "recovery hold: reading $recovery_dir/recovery_routed.odb"
     load_corners
@@ -82,6 +154,13 @@ if {$::env(RECOVERY_HOLD_STEP) eq "find"} {
     read_spef -corner ss $spef
     read_spef -corner ff $spef
     report_corner_slack "recovery hold: routed"
+    set swaps [setup_repair]
+    set channel [open $setup_list w]
+    dict for {name master} $swaps {
+        puts $channel [list [recovery_plain $name] $master]
+    }
+    close $channel
+    puts "recovery hold: [dict size $swaps] cells one flavour faster for setup"
 
     # List the register and bank inputs short of the target
     set channel [open $short_list w]
@@ -106,6 +185,23 @@ load_backend_stage $recovery_dir/recovery_routed.odb
 restore_lane_capture
 set db [ord::get_db]
 set block [ord::get_db_block]
+
+# Make the setup repair's changes of flavour
+set swapped 0
+set channel [open $setup_list]
+while {[gets $channel line] >= 0} {
+    if {$line eq ""} continue
+    lassign $line name master_name
+    set inst [$block findInst [recovery_escaped $name]]
+    set master [$db findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL" || [$master getWidth] != [[$inst getMaster] getWidth]} {
+        error "recovery hold: cannot make $name a $master_name"
+    }
+    $inst swapMaster $master
+    incr swapped
+}
+close $channel
+puts "recovery hold: $swapped cells one flavour faster for setup"
 set short {}
 set channel [open $short_list]
 while {[gets $channel line] >= 0} {

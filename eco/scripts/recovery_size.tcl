@@ -237,6 +237,56 @@ foreach step {1 2} {
     puts "recovery size: size down, step $step, $kept of [expr {[llength $changes] / 2}] kept in [expr {[clock seconds] - $pass_start}] s"
 }
 
+# Narrow drives: the kit's drives below x1 (xp33, xp5, xp67) of the same
+# family, where narrower than the cell in place, the strongest first, twice.
+# The flow's placement bars them to ease congestion; here each keeps its
+# origin in the routed layout and leaves room, and the place stage routes its
+# nets again because its pins move. Only the families listed are narrowed. A
+# trial that narrowed every family changed 13,608 cells: the XNOR2 and XOR2
+# gates gave 0.61 of the 0.76 mW that the changed cells saved, and the AOI
+# and OAI gates 0.044 to 0.088 um2 each, while the 6,760 NAND2, NOR2, NAND3
+# and NOR3 gates gave 0.029 um2 and 0.01 to 0.03 uW each, for two rerouted
+# nets each.
+set narrow_families {XNOR2 XOR2 OAI22 AOI22 OAI21 AOI21 AOI211 AOI221}
+proc drive_value {text} {
+    if {[regexp {^([0-9]*)p([0-9]+)$} $text -> whole fraction]} {
+        return [expr {[scan "[expr {$whole eq {} ? 0 : $whole}].$fraction" %f]}]
+    }
+    if {[regexp {^[0-9]+$} $text]} { return [expr {double($text)}] }
+    return ""
+}
+proc narrow_cell {cell} {
+    global db
+    if {![regexp {^([A-Z0-9]+)x([0-9p]+)(f?)_ASAP7_75t_(L|R|SL)$} $cell -> family drive suffix vt]} { return "" }
+    if {[lsearch -exact $::narrow_families $family] < 0} { return "" }
+    set width [[$db findMaster $cell] getWidth]
+    set best ""
+    set best_drive -1.0
+    foreach lib_cell [get_lib_cells -quiet */${family}x*_ASAP7_75t_$vt] {
+        set name [get_name $lib_cell]
+        if {![regexp "^${family}x(\[0-9p\]+)f?_ASAP7_75t_$vt\$" $name -> other]} continue
+        if {![string match *p* $other]} continue
+        set value [drive_value $other]
+        set master [$db findMaster $name]
+        if {$value eq "" || $master eq "NULL" || [$master getWidth] >= $width} continue
+        if {$value > $best_drive} {
+            set best $name
+            set best_drive $value
+        }
+    }
+    return $best
+}
+foreach step {1 2} {
+    set pass_start [clock seconds]
+    set changes {}
+    foreach inst $candidates {
+        set narrow [narrow_cell [get_property $inst ref_name]]
+        if {$narrow ne ""} { lappend changes $inst $narrow }
+    }
+    set kept [try_batch $changes 1]
+    puts "recovery size: narrow drives, step $step, $kept of [expr {[llength $changes] / 2}] kept in [expr {[clock seconds] - $pass_start}] s"
+}
+
 # Report the margins left and list the changed cells with their start masters
 report_corner_slack "recovery size"
 set channel [open $recovery_dir/recovery_resized.txt w]
