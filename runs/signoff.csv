@@ -28,16 +28,16 @@ trb_eco1,synth_cells,59295
 trb_eco1,timed_endpoints,51972
 trb_eco1,wire_length_um,506772
 trb_recovery,bench_carrier_msps_min,63.094
-trb_recovery,cell_area_um2,9673.26
+trb_recovery,cell_area_um2,9381.49
 trb_recovery,core_area_um2,21067.1
 trb_recovery,die_area_um2,22376.7
 trb_recovery,excepted_endpoints,4984
 trb_recovery,exceptions,22
-trb_recovery,hold_slack_ns,0.005071
+trb_recovery,hold_slack_ns,0.005061
 trb_recovery,max_delays_ns,0.94
 trb_recovery,period_ns,0.94117
-trb_recovery,power_mw,91.8046
-trb_recovery,setup_slack_ns,0.005872
+trb_recovery,power_mw,91.0081
+trb_recovery,setup_slack_ns,0.019832
 trb_recovery,synth_cells,59295
 trb_recovery,timed_endpoints,51972
-trb_recovery,wire_length_um,504927
+trb_recovery,wire_length_um,505874
