@@ -17,16 +17,17 @@ Release 1.2
 
 Release 1.2 is release 1.1 with its power and area recovered, and the same function and ports. Its outline,
 pins, pin order and clock tree are those of release 1.1, and every release 1.1 cell stays where it was, apart from
-the hold buffers and scan repeaters that the recovery removed. Cells changed threshold flavour and size in place, and
-new hold buffers and scan repeaters fill gaps. A top built for release 1.1 places and connects release 1.2
+the hold buffers and scan repeaters that the recovery removed. Cells changed threshold flavour, size and drive in
+place, and new hold buffers and scan repeaters fill gaps. Some gates use the kit's drives below x1 (xp5). A top whose
+flow bars them for its own placement still reads them in this block's netlist and Liberty-based timing. A top built for release 1.1 places and connects release 1.2
 unchanged. Take its views from ``build/recovery/handoff/``, which ``make signoff`` writes from the recovered layout.
 
 The scan chains keep their flops, clocks, ports and lengths, but their order changed. Take the order from
 ``build/recovery/scan_chains.json`` for any pattern set, since one written for release 1.1's order shifts wrong
 bits into release 1.2.
 
-The table gives the figures that a top sees, from the recovered layout's sign-off run and clock report in the clean
-checkout of release 1.2 (*Release 1.2* and *Power and area recovery* in the run records).
+The table gives the figures that a top sees, from the recovered layout's sign-off run and clock report of the
+recovery's fourth run (*Release 1.2* and *Power and area recovery* in the run records).
 
 .. list-table::
    :header-rows: 1
@@ -37,16 +38,19 @@ checkout of release 1.2 (*Release 1.2* and *Power and area recovery* in the run 
      - Release 1.2
    * - setup WNS func at SS, hold WNS at FF
      - +17.9 ps, +2.1 ps
-     - +5.9 ps, +5.1 ps
+     - +19.8 ps, +5.1 ps
    * - worst lane capture insertion at SS, pin-to-D at SS
      - 86.5 ps, -15.8 to +32.1 ps
-     - 85.5 ps, -15.9 to +32.7 ps
+     - 86.1 ps, -15.6 to +30.4 ps
    * - lane port skew
      - 53.2 ps
-     - 55.2 ps
+     - 52.6 ps
    * - power
      - 93.46 mW
-     - 91.81 mW
+     - 91.01 mW
+   * - cell area
+     - 9,869.7 um2
+     - 9,381.5 um2
 
 Release 1.1
 ===========

@@ -223,3 +223,21 @@ that the stage does not give.
      - 0
      - 9,673
      - Release 1.2
+   * - recovery, fourth run: narrow drives and setup repair, make recovery at 35074cd in the clean checkout's build
+     - GDS and sign-off; SIGNOFF FAIL only on the two stale pending rows and the third run's record rows, both goals met
+     - +19.8
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 9,381
+     - Power and area recovery
+   * - release 1.2: signoff run --record on the fourth run, then --release
+     - sign-off of the recovered layout: --record SIGNOFF PASS (29), --release SIGNOFF PASS (30)
+     - +19.8
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 9,381
+     - Release 1.2
