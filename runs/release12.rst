@@ -84,4 +84,5 @@ CI
 
 ``.ci/run`` on a clean clone with an empty home passed at commit 1c10219 (17 minutes 49 seconds), at commit f05a9c1
 (21 minutes 28 seconds) and at commit 9032131 (15 minutes 48 seconds): ``ci: function exit 0, flow exit 0``.
-At commit 817b662 it passed in 23 minutes 16 seconds, beside the release sign-off run.
+At commit 817b662 it passed in 23 minutes 16 seconds, beside the release sign-off run, and at commit 129dcd1 in 20
+minutes 22 seconds.
