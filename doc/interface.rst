@@ -275,6 +275,9 @@ edge or later reads them. Several drops before the next accepted sample give one
 * A lane reset while a report waits discards it with the FIFO's words, and the lane clear that follows the reset
   sets the same four bits. When the lane reset ends before or with a core reset, the core reset clears them, as
   it does for any lane clear (see Concurrent requests).
+* A lane reset can start while ``rx_clk<n>`` is stopped after a drop. Nothing is reported while the clock stays
+  stopped, with or without the reset. ``rx_clk<n>`` must run for at least four cycles before the reset ends (see
+  Resets). The waiting report is then discarded, and the lane clear at the reset's end sets the four bits.
 * A core reset discards a waiting report and clears every overflow bit. No drop from before it is reported after
   it, unless a lane reset that ends later sets the bits through its lane clear.
 * A W1C of a bit at the edge that sets it leaves the bit set. A report can land between your read of the bits and
@@ -369,7 +372,10 @@ Reset              Clocks that it clears               ``func``   ``shift``
 ``fabric_rst_n``   ``fabric_clk``                      5 ns       20 ns
 =================  ==================================  =========  ===========
 
-``core_rst_n`` must also last until a requester that has seen ``reg_ack`` has lowered ``reg_req``. When
+A lane reset can start while ``rx_clk<n>`` is stopped, but the clock must then run for four cycles before the
+reset ends. The FIFO's write side clears its pointer only at ``rx_clk<n>`` edges, so a lane reset that ends before
+the clock has run can show the FIFO's old words to the core again. ``core_rst_n`` must also last until a requester
+that has seen ``reg_ack`` has lowered ``reg_req``. When
 ``rx_rst_n<n>`` rises between two edges, the first sample that lane n can accept is the one whose I is captured at
 the third rising edge of ``rx_clk<n>`` after the release. A reset may lose samples but never creates one.
 
