@@ -272,12 +272,17 @@ edge or later reads them. Several drops before the next accepted sample give one
 * While ``rx_clk<n>`` runs and the lane keeps sending, the bits are readable at most 200 ``core_clk`` cycles
   after the ``rx_clk<n>`` edge that drops the sample.
 * If ``rx_clk<n>`` stops after a drop with no lane reset, the report waits for the lane's next accepted sample.
+  Once the lane sends again, the bits are readable at most 200 ``core_clk`` cycles after the first rising edge of
+  ``rx_clk<n>``. The write side's copy of the read pointer moves only on ``rx_clk<n>`` edges, so a FIFO that was
+  full when the clock stopped still looks full for two edges after the restart. The first samples can then be
+  dropped too, and they are reported with the same bits.
 * A lane reset while a report waits discards it with the FIFO's words, and the lane clear that follows the reset
   sets the same four bits. When the lane reset ends before or with a core reset, the core reset clears them, as
   it does for any lane clear (see Concurrent requests).
 * A lane reset can start while ``rx_clk<n>`` is stopped after a drop. Nothing is reported while the clock stays
   stopped, with or without the reset. ``rx_clk<n>`` must run for at least four cycles before the reset ends (see
-  Resets). The waiting report is then discarded, and the lane clear at the reset's end sets the four bits.
+  Resets). The waiting report is then discarded, nothing is reported before the reset ends, and the lane clear at
+  its end sets the four bits.
 * A core reset discards a waiting report and clears every overflow bit. No drop from before it is reported after
   it, unless a lane reset that ends later sets the bits through its lane clear.
 * A W1C of a bit at the edge that sets it leaves the bit set. A report can land between your read of the bits and

@@ -1,6 +1,5 @@
-diff -ruN a/tb/trb_tb.sv b/tb/trb_tb.sv
---- a/tb/trb_tb.sv
-+++ b/tb/trb_tb.sv
+--- a/tb/trb_tb.sv	2026-12-27 03:06:40.745468301 +0000
++++ b/tb/trb_tb.sv	2026-12-27 03:06:40.769953153 +0000
 @@ -31,6 +31,7 @@
    localparam int CHECK_FILE = 1;
    localparam int CHECK_PREDICT = 2;
@@ -9,7 +8,7 @@ diff -ruN a/tb/trb_tb.sv b/tb/trb_tb.sv
  
    localparam int FIELD_RATE = 0;
    localparam int FIELD_KP = 1;
-@@ -220,6 +221,7 @@
+@@ -227,6 +228,7 @@
    real lane_period [LANES];
    real lane_phase [LANES];
    bit lane_clock_on [LANES];
@@ -17,7 +16,7 @@ diff -ruN a/tb/trb_tb.sv b/tb/trb_tb.sv
    bit lane_start [LANES];
    bit lane_streaming [LANES];
    int lane_position [LANES];
-@@ -242,8 +244,17 @@
+@@ -249,8 +251,17 @@
    int patch_carrier = -1;
    logic [31:0] patch_samples [PATCH_LENGTH];
  
@@ -35,7 +34,7 @@ diff -ruN a/tb/trb_tb.sv b/tb/trb_tb.sv
      if (carrier == patch_carrier && index >= PATCH_FIRST && index < PATCH_FIRST + PATCH_LENGTH) begin
        return patch_samples[index - PATCH_FIRST];
      end
-@@ -273,7 +284,7 @@
+@@ -280,7 +291,7 @@
      if (source_kind == SOURCE_FILE && lane_position[lane] == 0 && sent[lane] >= stream_limit + PAD_SAMPLES) begin
        lane_clock_on[lane] = 0;
      end
@@ -44,7 +43,7 @@ diff -ruN a/tb/trb_tb.sv b/tb/trb_tb.sv
        fail($sformatf("lane %0d ran past the ramp length", lane));
      end
      carrier = lane + 4 * lane_position[lane];
-@@ -317,19 +328,25 @@
+@@ -324,19 +335,25 @@
      realtime edge_time;
      logic [31:0] sample;
      logic frame;
@@ -75,7 +74,7 @@ diff -ruN a/tb/trb_tb.sv b/tb/trb_tb.sv
        #(edge_time + lane_period[lane] / 2.0 - $realtime);
        rx_clk[lane] = 1'b0;
        edge_time = edge_time + lane_period[lane];
-@@ -708,6 +725,92 @@
+@@ -715,6 +732,92 @@
      last_index[carrier] = decoded_index;
    endfunction
  
@@ -168,7 +167,7 @@ diff -ruN a/tb/trb_tb.sv b/tb/trb_tb.sv
    function automatic void take_beat(int carrier, logic symbol, logic [31:0] data);
      if (measuring) begin
        if (output_count[carrier] == 0) begin
-@@ -723,6 +826,7 @@
+@@ -730,6 +833,7 @@
        CHECK_FILE: check_file(carrier, symbol, data);
        CHECK_PREDICT: check_prediction(carrier, symbol, data);
        CHECK_STRUCTURE: check_structure(carrier, symbol, data);
@@ -176,15 +175,16 @@ diff -ruN a/tb/trb_tb.sv b/tb/trb_tb.sv
        default: fail($sformatf("carrier %0d output %s while it should be silent", carrier, beat_text(symbol, data)));
      endcase
      output_count[carrier]++;
-@@ -1573,6 +1677,7 @@
+@@ -1719,6 +1823,8 @@
      wait_outputs_each(8, 2000.0);
      progress($sformatf("rings recovered, carriers 12 and 13 moved %0d and %0d times", move_count[12], move_count[13]));
      hold_moves_behind_ctrl(steady);
 +    drop_at_full_lane();
++    drop_with_lane_stopped();
    endtask
  
    // Write CTRL at a set time and note when the request rose and when it was acknowledged
-@@ -1693,6 +1798,260 @@
+@@ -1839,6 +1945,483 @@
      progress("no word lost while CTRL writes held the overflow moves");
    endtask
  
@@ -442,10 +442,233 @@ diff -ruN a/tb/trb_tb.sv b/tb/trb_tb.sv
 +    progress($sformatf("%0d outputs showed drops, each drop reported once", drop_shown));
 +  endtask
 +
++  // A drop that no later sample follows. The lane sends alone into its full FIFO while core_clk is stopped, and
++  // its clock stops before core_clk restarts, so that the report waits on the write side.
++  localparam int LANE_FIFO_ENTRIES = 8;
++  localparam real LONE_DROP_SEND_NS = 40.0;
++  localparam int LANE_STOP_CYCLES = 1000;
++  localparam int STOP_POLL_CYCLES = 100;
++  localparam int REPORT_BOUND_CYCLES = 200;
++  localparam int REPORT_POLL_CYCLES = 10;
++  localparam int STALE_WATCH_CYCLES = 400;
++  localparam int RESET_RUN_CYCLES = 4;
++  localparam int RESET_READ_CYCLES = 40;
++  localparam real LANE_CLEAR_NS = 30.0;
++  localparam real CLEAN_TIMEOUT_NS = 2000.0;
++
++  // Count the drop lane's rising edges
++  longint drop_lane_edges = 0;
++  int reset_lane_edges = 0;
++  int quiet_lane_edges = 0;
++  longint quiet_core_edge = -1;
++
++  always @(posedge rx_clk[DROP_LANE]) begin
++    drop_lane_edges++;
++    if (!rx_rst_n[DROP_LANE]) reset_lane_edges++;
++    if (core_edges != quiet_core_edge) begin
++      quiet_core_edge = core_edges;
++      quiet_lane_edges = 0;
++    end
++    quiet_lane_edges++;
++  end
++
++  // Read a register in an access that starts at a given core_clk edge. A request raised mid-cycle is seen
++  // through the synchronizer at the second edge and starts the access at the third.
++  localparam int REQUEST_EDGES = 3;
++
++  task automatic read_at_edge(logic [6:0] address, longint start, output logic [31:0] data);
++    while (register_busy) @(register_busy);
++    register_busy = 1;
++    reg_we = 1'b0;
++    reg_addr = address;
++    reg_wdata = 32'h0;
++    @(negedge core_clk);
++    if (core_edges > start - REQUEST_EDGES) begin
++      fail($sformatf("read for core_clk edge %0d asked for at edge %0d, too late", start, core_edges));
++    end
++    while (core_edges < start - REQUEST_EDGES) @(negedge core_clk);
++    reg_req = 1'b1;
++    wait (reg_ack === 1'b1);
++    #(0.01);
++    if (core_edges != start) fail($sformatf("read started at core_clk edge %0d, expected %0d", core_edges, start));
++    data = reg_rdata;
++    #(core_period);
++    reg_req = 1'b0;
++    wait (reg_ack === 1'b0);
++    #(core_period);
++    register_busy = 0;
++  endtask
++
++  // Expect the lane's four overflow bits alone
++  task automatic expect_lane_bits(string what);
++    logic [31:0] data;
++    register_expect(ADDR_OVERFLOW_ALL, {16'h0, DROP_MASK}, what);
++    for (int k = 0; k < 4; k++) begin
++      register_read(ADDR_STATUS + 7'(DROP_LANE + 4 * k), data);
++      if (data[31:1] !== 31'h1) begin
++        fail($sformatf("%s: STATUS[%0d] reads %h, expected the overflow bit set", what, DROP_LANE + 4 * k, data));
++      end
++    end
++  endtask
++
++  // Poll for no report while the lane clock is stopped
++  task automatic expect_quiet_stop(longint from, int cycles, longint held_edges, string what);
++    logic [31:0] data;
++    for (int k = 1; k <= cycles / STOP_POLL_CYCLES; k++) begin
++      read_at_edge(ADDR_OVERFLOW_ALL, from + k * STOP_POLL_CYCLES, data);
++      if (drop_lane_edges != held_edges) fail($sformatf("rx_clk%0d ran while it should be stopped %s", DROP_LANE, what));
++      if (data !== 32'h0) begin
++        fail($sformatf("OVERFLOW_ALL %h %0d core_clk cycles into the stop of rx_clk%0d %s, expected nothing reported",
++                       data, k * STOP_POLL_CYCLES, DROP_LANE, what));
++      end
++    end
++  endtask
++
++  // Fill the lane's FIFO with core_clk stopped, then stop the lane clock
++  task automatic drop_then_stop_lane(output longint restarted, output longint held_edges);
++    while (register_busy) @(register_busy);
++    register_busy = 1;
++    for (int lane = 0; lane < LANES; lane++) lane_held[lane] = lane != DROP_LANE;
++    #(2.0 * lane_period[DROP_LANE]);
++    @(negedge core_clk);
++    core_clock_on = 0;
++    #(LONE_DROP_SEND_NS);
++    lane_held[DROP_LANE] = 1;
++    #(2.0 * lane_period[DROP_LANE]);
++
++    // Eight entries take at most eight of the samples offered with no core_clk edge, so one more is dropped
++    if (quiet_lane_edges <= LANE_FIFO_ENTRIES) begin
++      fail($sformatf("precondition: lane %0d sent %0d samples with core_clk stopped, no more than its %0d FIFO entries",
++                     DROP_LANE, quiet_lane_edges, LANE_FIFO_ENTRIES));
++    end
++    held_edges = drop_lane_edges;
++    progress($sformatf("lane %0d sent %0d samples with core_clk stopped, so at least %0d met a full FIFO, then its clock stopped",
++                       DROP_LANE, quiet_lane_edges, quiet_lane_edges - LANE_FIFO_ENTRIES));
++    core_clock_on = 1;
++    @(posedge core_clk);
++    #(0.01);
++    restarted = core_edges;
++    for (int lane = 0; lane < LANES; lane++) if (lane != DROP_LANE) lane_held[lane] = 0;
++    register_busy = 0;
++  endtask
++
++  task automatic drop_with_lane_stopped();
++    logic [31:0] data;
++    longint restarted;
++    longint held_edges;
++    longint poll_edge;
++    int after;
++    realtime limit;
++
++    // Start from clear bits, watching for drops
++    register_expect(ADDR_OVERFLOW_ALL, 32'h0, "before a drop with the lane clock stopped after it");
++    foreach (DROP_WATCHED[k]) count_state[DROP_WATCHED[k]] = COUNT_DROPS;
++
++    // Drop, stop the lane clock and expect no report
++    after = lane_count(DROP_LANE, sent);
++    drop_then_stop_lane(restarted, held_edges);
++    expect_quiet_stop(restarted, LANE_STOP_CYCLES, held_edges, "after a drop");
++    progress($sformatf("nothing reported over %0d core_clk cycles with rx_clk%0d stopped after the drop", LANE_STOP_CYCLES,
++                       DROP_LANE));
++
++    // Restart the lane and time the report from its first edge
++    lane_held[DROP_LANE] = 0;
++    @(posedge rx_clk[DROP_LANE]);
++    restarted = core_edges;
++    poll_edge = restarted;
++    do begin
++      poll_edge += REPORT_POLL_CYCLES;
++      read_at_edge(ADDR_OVERFLOW_ALL, poll_edge, data);
++      if (data !== 32'h0 && data !== {16'h0, DROP_MASK}) begin
++        fail($sformatf("OVERFLOW_ALL %h after lane %0d restarted, expected 0 or %h", data, DROP_LANE, DROP_MASK));
++      end
++    end while (data === 32'h0 && poll_edge < restarted + REPORT_BOUND_CYCLES);
++    if (data === 32'h0) begin
++      fail($sformatf("drop before the stop of rx_clk%0d not reported to an access at core_clk edge %0d, %0d cycles after the lane restarted",
++                     DROP_LANE, poll_edge, poll_edge - restarted));
++    end
++    expect_lane_bits("drop reported after the lane restarted");
++    progress($sformatf("drop reported %0d to %0d core_clk cycles after rx_clk%0d restarted, within %0d",
++                       poll_edge - restarted - REPORT_POLL_CYCLES + 1, poll_edge - restarted, DROP_LANE, REPORT_BOUND_CYCLES));
++    wait_drop_shown(after, "before the lane clock stopped");
++
++    // Clear the bits and expect the report once
++    register_write(ADDR_OVERFLOW_ALL, {16'h0, DROP_MASK});
++    read_at_edge(ADDR_OVERFLOW_ALL, core_edges + 2 * REPORT_BOUND_CYCLES, data);
++    if (data !== 32'h0) fail($sformatf("OVERFLOW_ALL %h after the report was cleared, with no drop since", data));
++
++    // Drop again and reset the lane during the stop
++    drop_then_stop_lane(restarted, held_edges);
++    read_at_edge(ADDR_OVERFLOW_ALL, restarted + STOP_POLL_CYCLES, data);
++    if (data !== 32'h0) fail($sformatf("OVERFLOW_ALL %h with rx_clk%0d stopped after a drop", data, DROP_LANE));
++    rx_rst_n[DROP_LANE] = 1'b0;
++    expect_quiet_stop(core_edges, LANE_STOP_CYCLES, held_edges, "in a lane reset after a drop");
++    progress($sformatf("nothing reported over %0d core_clk cycles of lane %0d reset with its clock stopped after a drop",
++                       LANE_STOP_CYCLES, DROP_LANE));
++
++    // Run the lane clock in the reset and expect no report
++    reset_lane_edges = 0;
++    lane_held[DROP_LANE] = 0;
++    @(posedge rx_clk[DROP_LANE]);
++    read_at_edge(ADDR_OVERFLOW_ALL, core_edges + RESET_READ_CYCLES, data);
++    if (data !== 32'h0) begin
++      fail($sformatf("OVERFLOW_ALL %h with rx_clk%0d running in the lane reset, expected nothing before the reset ends",
++                     data, DROP_LANE));
++    end
++
++    // Release between two edges after at least four whole cycles, and stop the clock again, so that a report
++    // kept across the reset would land only after the bits are cleared
++    @(posedge rx_clk[DROP_LANE]);
++    #(lane_period[DROP_LANE] / 2.0);
++    if (reset_lane_edges < RESET_RUN_CYCLES + 1) begin
++      fail($sformatf("precondition: rx_clk%0d rose %0d times in the lane reset, fewer than four whole cycles", DROP_LANE,
++                     reset_lane_edges));
++    end
++    rx_rst_n[DROP_LANE] = 1'b1;
++    lane_held[DROP_LANE] = 1;
++
++    // Expect the lane clear's bits, then clear them
++    #(LANE_CLEAR_NS);
++    expect_lane_bits($sformatf("lane %0d clear after a reset that started with its clock stopped", DROP_LANE));
++    register_write(ADDR_OVERFLOW_ALL, {16'h0, DROP_MASK});
++    register_expect(ADDR_OVERFLOW_ALL, 32'h0, "lane clear's bits cleared with the lane clock stopped");
++
++    // Restart the lane and expect no stale report
++    foreach (DROP_WATCHED[k]) begin
++      count_state[DROP_WATCHED[k]] = COUNT_SETTLE;
++      count_last[DROP_WATCHED[k]] = -1;
++      count_from[DROP_WATCHED[k]] = 4 * sent[DROP_WATCHED[k]] + DROP_WATCHED[k] / 4;
++    end
++    lane_held[DROP_LANE] = 0;
++    @(posedge rx_clk[DROP_LANE]);
++    restarted = core_edges;
++    for (int k = 1; k <= STALE_WATCH_CYCLES / STOP_POLL_CYCLES; k++) begin
++      read_at_edge(ADDR_OVERFLOW_ALL, restarted + k * STOP_POLL_CYCLES, data);
++      if (data !== 32'h0) begin
++        fail($sformatf("stale report: OVERFLOW_ALL %h %0d core_clk cycles after rx_clk%0d restarted, though the lane reset discarded the waiting drop",
++                       data, k * STOP_POLL_CYCLES, DROP_LANE));
++      end
++    end
++
++    // Expect the watched carriers strict again
++    limit = $realtime + CLEAN_TIMEOUT_NS;
++    foreach (DROP_WATCHED[k]) begin
++      while (count_state[DROP_WATCHED[k]] != COUNT_STRICT || count_clean[DROP_WATCHED[k]] < DROP_CLEAN_OUTPUTS) begin
++        if ($realtime > limit) begin
++          fail($sformatf("carrier %0d gave %0d undisturbed outputs after the lane reset, expected %0d", DROP_WATCHED[k],
++                         count_clean[DROP_WATCHED[k]], DROP_CLEAN_OUTPUTS));
++        end
++        #(20.0);
++      end
++    end
++    progress($sformatf("lane %0d reset during the stop cleared the report with the FIFO, its carriers undisturbed since",
++                       DROP_LANE));
++  endtask
++
    // Enable and disable carriers in mid-traffic
    task automatic run_enable();
      logic [31:0] data;
-@@ -2001,6 +2360,7 @@
+@@ -2193,6 +2776,7 @@
        lane_period[lane] = 2.0;
        lane_phase[lane] = 0.37 * lane;
        lane_clock_on[lane] = 1;
@@ -453,7 +676,7 @@ diff -ruN a/tb/trb_tb.sv b/tb/trb_tb.sv
        lane_start[lane] = 0;
        lane_streaming[lane] = 0;
        lane_position[lane] = 0;
-@@ -2019,13 +2379,15 @@
+@@ -2211,13 +2795,15 @@
        search_start[carrier] = 0;
        search_last_m[carrier] = -1;
        rate_now[carrier] = 32'h20000;
@@ -470,9 +693,8 @@ diff -ruN a/tb/trb_tb.sv b/tb/trb_tb.sv
        "enable": watchdog_ns = 40000.0;
        default: watchdog_ns = 15000.0;
      endcase
-diff -ruN a/model/trb_model.py b/model/trb_model.py
---- a/model/trb_model.py
-+++ b/model/trb_model.py
+--- a/model/trb_model.py	2026-12-27 03:06:40.745802728 +0000
++++ b/model/trb_model.py	2026-12-27 03:06:40.761881428 +0000
 @@ -116,3 +116,79 @@
              setattr(carrier, name, value)
          outputs.append(carrier.issue(samples))

@@ -161,10 +161,12 @@ module trb_tb;
   // Clocks
 
   bit core_clock_on = 1;
+  real core_clock_shift = 0.0;
   bit clocks_started = 0;
 
   // Offset the clock so that the first reset's release falls between its edges, and restart a stopped clock
-  // only at a rising slot, so that its edges stay on one grid
+  // only at a rising slot, so that its edges stay on one grid. A stop may move that grid later by
+  // core_clock_shift, at the first rising slot that it skips.
   initial begin : core_clock_generator
     realtime edge_time;
     bit rising_slot;
@@ -175,7 +177,12 @@ module trb_tb;
     forever begin
       edge_time = edge_time + core_period / 2.0;
       #(edge_time - $realtime);
-      if (core_clk || (core_clock_on && rising_slot)) core_clk = !core_clk;
+      if (core_clk || (core_clock_on && rising_slot)) begin
+        core_clk = !core_clk;
+      end else if (rising_slot && core_clock_shift > 0.0) begin
+        edge_time = edge_time + core_clock_shift;
+        core_clock_shift = 0.0;
+      end
       rising_slot = !rising_slot;
     end
   end
@@ -1192,6 +1199,145 @@ module trb_tb;
     progress("overflow bits set by lane clears and cleared by writing ones");
     register_expect(ADDR_LOCK_ALL, 32'h0, "no lock without traffic");
     register_expect(ADDR_ID, ID_VALUE, "ID");
+    fill_lanes_at_stopped_core();
+  endtask
+
+  // Count each lane clock's edges at the ports
+  longint lane_rises [LANES];
+  longint lane_falls [LANES];
+  realtime lane_rise_time [LANES];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_edges
+    always @(posedge rx_clk[lane]) begin
+      lane_rises[lane]++;
+      lane_rise_time[lane] = $realtime;
+    end
+
+    always @(negedge rx_clk[lane]) lane_falls[lane]++;
+  end
+
+  // Find how far a time lies from the nearest edge of a lane clock
+  function automatic real lane_edge_distance(int lane, realtime at);
+    real half;
+    real offset;
+    half = lane_period[lane] / 2.0;
+    offset = at - lane_rise_time[lane];
+    offset = offset - half * $floor(offset / half);
+    return offset < half - offset ? offset : half - offset;
+  endfunction
+
+  // Stop core_clk at one of its rising edges and raise it again exactly stopped_ns later
+  task automatic stop_core_for(real stopped_ns);
+    realtime stopped;
+    stopped = $realtime;
+    core_clock_shift = stopped_ns - core_period * $floor(stopped_ns / core_period);
+    core_clock_on = 0;
+    #(stopped + stopped_ns - core_period / 4.0 - $realtime);
+    core_clock_on = 1;
+    @(posedge core_clk);
+    if ($realtime - stopped - stopped_ns > 0.001 || stopped + stopped_ns - $realtime > 0.001) begin
+      fail($sformatf("core_clk rose %0.3f ns after it stopped, expected %0.3f ns", $realtime - stopped, stopped_ns));
+    end
+  endtask
+
+  // Stop core_clk for exactly five lane cycles while every lane keeps sending, so that each lane FIFO takes five
+  // samples before any core_clk edge can read the first. The entries are used in turn, so the stops go on until
+  // each lane's first stopped sample has fallen at every count modulo eight. RATE 0x28000 alternates mu between
+  // 0 and one half, so every ramp sample changes an output.
+  localparam int BACKLOG_RATE = 32'h28000;
+  localparam real BACKLOG_STOP_NS = 10.0;
+  localparam real BACKLOG_MARGIN_NS = 0.15;
+  localparam int BACKLOG_WORDS = 5;
+  localparam int BACKLOG_ENTRIES = 8;
+  localparam int BACKLOG_MAX_STOPS = 40;
+  localparam int BACKLOG_SEARCH_EDGES = 64;
+
+  task automatic fill_lanes_at_stopped_core();
+    longint rises_base [LANES];
+    longint rises_at_stop [LANES];
+    longint falls_at_stop [LANES];
+    logic [BACKLOG_ENTRIES-1:0] started [LANES];
+    int rises;
+    int falls;
+    int fewest;
+    int stops;
+    int edges;
+    bit clear;
+    bit covered;
+
+    // Start ramp traffic into empty rings, every carrier predicted from m = 2
+    source_kind = SOURCE_RAMP;
+    for (int c = 0; c < CARRIERS; c++) begin
+      register_write(ADDR_RATE + 7'(c), 32'(BACKLOG_RATE));
+      register_write(ADDR_KP + 7'(c), 32'h0);
+      register_write(ADDR_KI + 7'(c), 32'h0);
+      rate_now[c] = BACKLOG_RATE;
+      kp_now[c] = 0;
+      ki_now[c] = 0;
+      start_prediction(c, 2);
+    end
+    for (int c = 0; c < CARRIERS; c++) register_write(ADDR_CTRL + 7'(c), 32'h1);
+    start_streams();
+    wait_outputs_each(6, 3000.0);
+    progress($sformatf("every carrier at RATE %05h, each output predicted", BACKLOG_RATE));
+
+    // Stop until each lane's first stopped sample has fallen at every count modulo eight
+    rises_base = lane_rises;
+    foreach (started[lane]) started[lane] = '0;
+    fewest = -1;
+    stops = 0;
+    covered = 0;
+    while (!covered) begin
+      if (stops == BACKLOG_MAX_STOPS) begin
+        fail($sformatf("after %0d stops the first stopped samples of lanes 0 to 3 fell at only %0d, %0d, %0d and %0d of %0d counts",
+                       stops, $countones(started[0]), $countones(started[1]), $countones(started[2]),
+                       $countones(started[3]), BACKLOG_ENTRIES));
+      end
+      #(random_real(40.0, 120.0));
+      while (register_busy) @(register_busy);
+      register_busy = 1;
+
+      // Take a core_clk edge that lies, with the restart, clear of every lane clock edge
+      edges = 0;
+      do begin
+        @(posedge core_clk);
+        clear = 1;
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (lane_edge_distance(lane, $realtime) < BACKLOG_MARGIN_NS
+              || lane_edge_distance(lane, $realtime + BACKLOG_STOP_NS) < BACKLOG_MARGIN_NS) begin
+            clear = 0;
+          end
+        end
+        edges++;
+        if (edges > BACKLOG_SEARCH_EDGES) fail("no core_clk edge lies clear of the lane clock edges");
+      end while (!clear);
+      rises_at_stop = lane_rises;
+      falls_at_stop = lane_falls;
+      stop_core_for(BACKLOG_STOP_NS);
+      register_busy = 0;
+      stops++;
+
+      // Expect five edges of each kind on every lane, so five samples went in whichever edge writes them
+      for (int lane = 0; lane < LANES; lane++) begin
+        rises = int'(lane_rises[lane] - rises_at_stop[lane]);
+        falls = int'(lane_falls[lane] - falls_at_stop[lane]);
+        if (fewest < 0 || rises < fewest) fewest = rises;
+        if (falls < fewest) fewest = falls;
+        if (rises < BACKLOG_WORDS || falls < BACKLOG_WORDS) begin
+          fail($sformatf("lane %0d gave %0d rising and %0d falling edges while core_clk stopped for %0.1f ns, expected at least %0d",
+                         lane, rises, falls, BACKLOG_STOP_NS, BACKLOG_WORDS));
+        end
+        started[lane][int'((rises_at_stop[lane] - rises_base[lane]) % BACKLOG_ENTRIES)] = 1'b1;
+      end
+      covered = 1;
+      foreach (started[lane]) if (!(&started[lane])) covered = 0;
+    end
+
+    // Expect the outputs after the last stop predicted too, and no overflow bit, since no sample was lost
+    wait_outputs_each(8, 3000.0);
+    register_expect(ADDR_OVERFLOW_ALL, 32'h0, "no overflow bit after the stops of core_clk");
+    progress($sformatf("%0d stops of core_clk for %0.1f ns, at least %0d samples of each lane in each, the first at all %0d counts",
+                       stops, BACKLOG_STOP_NS, fewest, BACKLOG_ENTRIES));
   endtask
 
   // Write RATE, KP and KI at every cycle offset from a carrier's output
@@ -1849,8 +1995,17 @@ module trb_tb;
   // synchronizer, one to decode, one to settle and one to apply
   localparam int CTRL_APPLY_EDGES = 5;
 
+  // Where the first outputs after an enable put the window, for the word w whose even half started the trial:
+  // at 2 (w - 33) when no move for w was made before the apply edge, and at 2 (w - 32) when one was
+  typedef struct {
+    real lead;
+    int edge_number;
+    bit moved;
+  } sweep_outcome_t;
+
   task automatic sweep_enables_over_moves();
     bit swept [WHEEL_PHASES][SWEEP_EDGES];
+    sweep_outcome_t outcomes [$];
     int remaining;
     int trials;
     int outputs;
@@ -1860,6 +2015,11 @@ module trb_tb;
     int even_sample;
     int applied_edge;
     int seen;
+    int window;
+    int moved;
+    int late;
+    bit agreed;
+    realtime even_sent;
     realtime reference;
     realtime acknowledged;
 
@@ -1890,6 +2050,7 @@ module trb_tb;
       // Count edges from the first edge after a word's even half goes out
       even_sample = (sent[SWEEP_CARRIER] + 1) & ~1;
       wait (sent[SWEEP_CARRIER] > even_sample);
+      even_sent = $realtime;
       @(posedge core_clk);
       reference = $realtime;
 
@@ -1914,9 +2075,17 @@ module trb_tb;
       remaining--;
       trials++;
 
-      // Disable again, letting the predictor check the outputs between, and expect no overflow bit
+      // Disable again, letting the predictor check the outputs between, and note where they put the window
       register_write(ADDR_CTRL + 7'(SWEEP_CARRIER), 32'h0);
       outputs += output_count[SWEEP_CARRIER] - seen;
+      if (output_count[SWEEP_CARRIER] > seen && !search_start[SWEEP_CARRIER] && hypotheses[SWEEP_CARRIER].size() != 0) begin
+        window = int'(hypotheses[SWEEP_CARRIER][0].state.phase >> 16);
+        agreed = 1;
+        foreach (hypotheses[SWEEP_CARRIER][i]) agreed &= int'(hypotheses[SWEEP_CARRIER][i].state.phase >> 16) == window;
+        if (agreed && (window == even_sample - 64 || window == even_sample - 66)) begin
+          outcomes.push_back('{reference - even_sent, edge_number, window == even_sample - 64});
+        end
+      end
       search_last_m[SWEEP_CARRIER] = -1;
       check_mode[SWEEP_CARRIER] = CHECK_NONE;
       register_expect(ADDR_OVERFLOW_ALL, 32'h0, "no overflow move after an enable over a due silent move");
@@ -1924,6 +2093,29 @@ module trb_tb;
     end
     fail_context = "";
     if (outputs == 0) fail($sformatf("carrier %0d gave no output in %0d enables", SWEEP_CARRIER, trials));
+
+    // Cover an enable applied over a silent move that was due and not yet made. A window found moved after an
+    // apply edge k shows that the even half had arrived by edge k - 1, since a move lands at the edge after it
+    // is made. An even half sent earlier before its reference edge arrives no later in edges, so a window left
+    // behind at edge k - 1 or later, for such a send, means the write met a due move that had not been made.
+    moved = 0;
+    late = 0;
+    foreach (outcomes[b]) begin
+      if (outcomes[b].moved) begin
+        moved++;
+        continue;
+      end
+      foreach (outcomes[a]) begin
+        if (outcomes[a].moved && outcomes[a].edge_number <= outcomes[b].edge_number + 1
+            && outcomes[a].lead <= outcomes[b].lead) begin
+          late++;
+          break;
+        end
+      end
+    end
+    progress($sformatf("%0d enables showed their window: %0d moved for the trial's word and %0d one word behind, %0d of those over a due move",
+                       outcomes.size(), moved, outcomes.size() - moved, late));
+    if (late == 0) fail("no enable was applied over a due silent move of the swept carrier");
     progress($sformatf("enables applied at edges %0d to %0d after a word's even half, at every wheel phase, none overflowed (%0d outputs checked)",
                        SWEEP_FIRST_EDGE, SWEEP_FIRST_EDGE + SWEEP_EDGES - 1, outputs));
   endtask
@@ -2067,8 +2259,12 @@ module trb_tb;
     endcase
     if (ft_checked < 100) fail("feedthrough checker did not run");
     progress($sformatf("%0d outputs checked, %0d feedthrough cycles checked", total_outputs, ft_checked));
-    finished = 1;
-    $display("BENCH PASS");
+
+    // Pass only if no check failed, since a failure in this time step has not stopped the run yet
+    if (!finished) begin
+      finished = 1;
+      $display("BENCH PASS");
+    end
     $finish;
   end
 

@@ -6,6 +6,7 @@ module drop_latency_probe;
 
   localparam int LANES = 4;
   localparam int BOUND_CYCLES = 200;
+  localparam real LANE_STOP_NS = 10.0;
 
   // Count core_clk edges, so that a latency across a stopped core_clk is counted in its cycles
   longint core_edges = 0;
@@ -20,6 +21,8 @@ module drop_latency_probe;
       realtime when;
       longint  edges;
       bit      stopped;
+      bit      lane_stopped;
+      longint  restart_edges;
       int      word;
       bit      popped;
       longint  pop_edge;
@@ -31,6 +34,9 @@ module drop_latency_probe;
 
     int drops = 0;
     int stopped_drops = 0;
+    int lane_stopped_drops = 0;
+    longint restart_max = 0;
+    realtime last_wr_edge = -1.0;
     int reported = 0;
     int by_clear = 0;
     int off_edge = 0;
@@ -63,6 +69,17 @@ module drop_latency_probe;
     // Note each drop and the number of the written word that carries its report
     always @(posedge wr_clk) begin
       drop_t entry;
+
+      // Count a report that waits across a stop of the lane clock from the restart
+      if (last_wr_edge >= 0.0 && $realtime - last_wr_edge > LANE_STOP_NS) begin
+        foreach (reports[i]) begin
+          if (!reports[i].lane_stopped) lane_stopped_drops++;
+          reports[i].lane_stopped = 1;
+          reports[i].restart_edges = core_edges;
+        end
+      end
+      last_wr_edge = $realtime;
+
       if (!wr_clear_n) begin
         writes = 0;
         foreach (reports[i]) reports[i].cleared = 1;
@@ -72,6 +89,8 @@ module drop_latency_probe;
           entry.when = $realtime;
           entry.edges = core_edges;
           entry.stopped = !trb_tb.core_clock_on;
+          entry.lane_stopped = 0;
+          entry.restart_edges = 0;
           entry.word = writes;
           entry.popped = 0;
           entry.pop_edge = 0;
@@ -115,7 +134,9 @@ module drop_latency_probe;
             reported++;
             if (edge_number != reports[0].pop_edge + 2) off_edge++;
           end
-          if (reports[0].stopped) begin
+          if (reports[0].lane_stopped) begin
+            if (edge_number - reports[0].restart_edges > restart_max) restart_max = edge_number - reports[0].restart_edges;
+          end else if (reports[0].stopped) begin
             if (cycles > stopped_max) stopped_max = cycles;
           end else if (cycles > running_max) begin
             running_max = cycles;
@@ -180,6 +201,10 @@ module drop_latency_probe;
         $display("PROBE lane %0d: with core_clk stopped, the report landed at most %0d core_clk edges after the drop",
                  n, stopped_max);
       end
+      if (lane_stopped_drops > 0) begin
+        $display("PROBE lane %0d: %0d drops waited across a stop of the lane clock, reported at most %0d core_clk edges after its restart",
+                 n, lane_stopped_drops, restart_max);
+      end
       if (drops > 0) begin
         $display("PROBE lane %0d: the sticky bits of its four carriers were all 1 at most %0d core_clk edges after a drop",
                  n, sticky_max);
@@ -204,18 +229,22 @@ module drop_latency_probe;
     if (g_lane[2].running_max > worst) worst = g_lane[2].running_max;
     if (g_lane[3].running_max > worst) worst = g_lane[3].running_max;
     if (g_lane[0].stopped_max > worst) worst = g_lane[0].stopped_max;
+    if (g_lane[0].restart_max > worst) worst = g_lane[0].restart_max;
     if (g_lane[1].stopped_max > worst) worst = g_lane[1].stopped_max;
+    if (g_lane[1].restart_max > worst) worst = g_lane[1].restart_max;
     if (g_lane[2].stopped_max > worst) worst = g_lane[2].stopped_max;
+    if (g_lane[2].restart_max > worst) worst = g_lane[2].restart_max;
     if (g_lane[3].stopped_max > worst) worst = g_lane[3].stopped_max;
+    if (g_lane[3].restart_max > worst) worst = g_lane[3].restart_max;
     if (total == 0) begin
       $display("PROBE FAIL: no sample was dropped");
     end else if (never > 0) begin
       $display("PROBE FAIL: %0d of %0d drops were never reported", never, total);
     end else if (worst > BOUND_CYCLES) begin
-      $display("PROBE FAIL: %0d drops, a report landed %0d core_clk edges after its drop, over the bound of %0d", total,
+      $display("PROBE FAIL: %0d drops, a report landed %0d core_clk edges after its drop or its lane's restart, over the bound of %0d", total,
                worst, BOUND_CYCLES);
     end else begin
-      $display("PROBE PASS: %0d drops, every report within %0d core_clk edges of its drop, bound %0d", total, worst,
+      $display("PROBE PASS: %0d drops, every report within %0d core_clk edges of its drop or its lane's restart, bound %0d", total, worst,
                BOUND_CYCLES);
     end
   end
