@@ -30,10 +30,11 @@ bench:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(SIGNOFF_OUT)/function
 
-# Lane FIFO clear proof
-formal:
+# Lane FIFO clear proof, and the drop report's latency proof on ECO 1's patched RTL
+formal: $(ECO1_SRC)/.patched
 	mkdir -p build/formal
 	cd tests/formal && sby -f --prefix ../../build/formal/lane_fifo lane_fifo.sby
+	cd tests/formal && sby -f -j 2 --prefix ../../build/formal/drop_report drop_report.sby
 
 # Constraints and taps on the placed database
 early: $(FLOW_BUILD)/5_place.odb

@@ -7,7 +7,8 @@ by hand, its budgets were recomputed, and only the faults that could be shown wi
 The plan was then fixed for every finding. Rows R1 to R12 are the findings of *Design review of the TRB plan*,
 each from the section of the same number. Rows R13 to R17 were found later, against the fixed plan, and are kept in
 the same form. Rows R18 to R24 are the findings of the review of ECO 1, made before the patch against the
-requirements, the plan and the change, and R25 was found on the first ECO layout.
+requirements, the plan and the change, and R25 was found on the first ECO layout. R26 was found by a surviving
+mutant of the second draw and closed in release 1.2.1.
 
 The last column names what covers each case. Bench runs are named as in ``design.json`` (``test=NAME`` of the
 testbench ``trb_tb``). SVA in the RTL are concurrent assertions inside the modules, checked in every bench run and
@@ -194,7 +195,10 @@ missing.
      - medium
      - The interface states the 200-cycle bound only while ``rx_clk<n>`` runs and the lane keeps sending, and
        says that a stopped lane's report waits for its next word or for a lane reset's clear.
-     - Stated in *TRB interface*, Lane FIFO drops. No run stops a lane clock after a drop. Partly covered.
+     - Stated in *TRB interface*, Lane FIFO drops, which since release 1.2.1 also bounds the report from the
+       restart and says what a lane reset that starts in the stop does. The patched ``test=overflow`` stops
+       lane 2's clock after a drop, expects nothing for 1,000 cycles and the report within 200 cycles of the
+       restart, and then a lane reset in a second stop. Covered.
    * - R19
      - ECO 1. The report's latency was first derived per pop, which miscounts: a truly full FIFO puts the
        flagged word ninth, and an even sample needs no queue slot.
@@ -202,7 +206,9 @@ missing.
      - The plan derives the bound per head word written, at most five of them, about 100 cycles and 130 after
        an earlier shift, against the stated 200.
      - The drop latency probe (``eco/tests/drop_latency_probe.sh``) measures the largest latency over the
-       overflow run's drops. No formal proof of the bound was run. Partly covered.
+       overflow run's drops. Since release 1.2.1, ``make formal`` proves the 200-cycle bound on the FIFO, its
+       synchronizers and the writer's drop path, with the writer's queue and moves cut and a head wait of at
+       most 18 cycles assumed from this count. The count itself is not proved. Partly covered.
    * - R20
      - ECO 1. ``drop_pending`` is on an ungated lane clock leaf and entry bit 33 behind its entry clock gate, so a
        late gated clock could let bit 33 take the cleared flag and lose the report.
@@ -244,9 +250,17 @@ missing.
      - high
      - The ``overflow_set`` registers keep their release logic, and the drop term is ORed into each D.
      - ``signoff run signoff/trb_eco1.toml``, equivalence with the resynthesized netlist and timing. Covered.
+   * - R26
+     - A lane FIFO entry that is written again while still unread, for example by an entry decode that also
+       enables entry 0 with entry 4, loses a word only when the FIFO holds five words or more. No run held that
+       many without dropping, and the drop phase's watched carriers read every second ring entry, so the lost
+       word never reached a checked output.
+     - medium
+     - The registers run stops ``core_clk`` for five lane cycles while every lane sends and every carrier reads
+       every sample, until each lane's first stopped sample has fallen at every entry.
+     - ``test=registers``, in all three configurations. It catches mutant 17 of the second draw. Covered.
 
-Five cases are only partly covered. R5 has no core reset swept over the carrier rotation and no reset longer than
+Four cases are only partly covered. R5 has no core reset swept over the carrier rotation and no reset longer than
 its minimum. R9 is judged on the final layout but not after the tree stage. R5 and R17 also rest on the lane FIFO
-proof, which no automatic run repeats. For ECO 1, no run stops a lane clock after a drop (R18), the 200-cycle bound
-rests on a count and a probe, not a proof (R19), and a W1C meeting a report at the same edge rests on the register
-port's existing rule (R24).
+proof, which no automatic run repeats. For ECO 1, the 200-cycle bound is proved only under a head wait that rests on
+a count (R19), and a W1C meeting a report at the same edge rests on the register port's existing rule (R24).

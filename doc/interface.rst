@@ -82,12 +82,13 @@ position 0. After a reset or a lane clear, samples are dropped until the first s
 crosses into ``core_clk`` through an 8-entry FIFO, and a sample offered while it is full is dropped.
 
 The FIFO never fills while every enabled carrier's ``RATE`` is 0x1E1E2 or more, which is the most output that the
-carrier wheel serves (66.4 MS/s per carrier at 125 MS/s in). In every bench run at such rates, a probe outside the
-bench saw at most two of the eight entries in use. A lower ``RATE`` asks for more output than the wheel serves, so
-the carrier overflows continuously, and its overflow moves hold up the lane's head. With two or more such carriers
-on one lane (for example at ``RATE`` 0), the FIFO can fill, and a sample of any of that lane's four carriers is
-then dropped. With two such carriers this is rare, but it is certain while ``core_clk`` is stopped and the lane
-keeps sending. Until the next frame bit, the lane's later samples then go to the wrong carriers.
+carrier wheel serves (66.4 MS/s per carrier at 125 MS/s in). In every bench run at such rates with ``core_clk``
+running, a probe outside the bench saw at most two of the eight entries in use. A lower ``RATE`` asks for more
+output than the wheel serves, so the carrier overflows continuously, and its overflow moves hold up the lane's
+head. With two or more such carriers on one lane (for example at ``RATE`` 0), the FIFO can fill, and a sample of
+any of that lane's four carriers is then dropped. With two such carriers this is rare, but it is certain while
+``core_clk`` is stopped and the lane keeps sending. Until the next frame bit, the lane's later samples then go to
+the wrong carriers.
 
 Since ECO 1, the block reports every such drop in the overflow bits of all four carriers of the lane, as in
 Lane FIFO drops below.

@@ -696,13 +696,43 @@ the lane have been written. A head word waits at most 2 cycles for its carrier's
 wheel's move hold, 3 for the move rotation, 1 for the move itself and 3 for its bank's rotation, about 18 cycles in
 all when it needs a move and about 4 when it does not. Every carrier needs at most one move in any five words, so
 the flagged word is popped about 100 cycles after the drop, and about 130 when an earlier drop has shifted the
-pairs. Two cycles more set the bits. The interface states 200 ``core_clk`` cycles. This bound rests on the count
-above. The drop latency probe of the verification section timed the 91 drops of the patched overflow run: every
-report landed two edges after its word's pop, at most 16 ``core_clk`` edges after its drop. The probe shows the
-drops that the run makes, not the worst case, and no formal proof of the bound was run.
+pairs. Two cycles more set the bits. The interface states 200 ``core_clk`` cycles. The drop latency probe of the
+verification section timed the 120 drops of the patched overflow run: every report with the lane sending landed two
+edges after its word's pop, at most 16 ``core_clk`` edges after its drop, and 52 edges after the restart where the
+lane clock had stopped. The probe shows the drops that the run makes, not the worst case.
+
+``make formal`` proves the bound in ``tests/formal/drop_report.sby`` on the patched lane FIFO, its Gray pointer
+synchronizers, which may resolve half a ``core_clk`` period late, the reset synchronizers, the ring writer and the
+register port. It follows one freely chosen drop through ``drop_pending``, bit 33 of the next written entry,
+``held`` bit 33, ``overflow_set`` and the sticky overflow register. The proof assumes what the interface states and
+what the count above gives:
+
+* ``rx_clk<n>`` and ``core_clk`` run throughout, and each ``rx_clk<n>`` period lasts 2 to 2.5 ``core_clk``
+  periods, in any order. This covers 2 ns against 0.941 ns and the bench's lane offsets of -25,000 to +30,000 ppm.
+* The lane offers a sample at every ``rx_clk<n>`` edge from the drop until the report.
+* The writer leaves a valid FIFO head unpopped for at most 18 ``core_clk`` cycles in a row. The writer pops
+  whenever its input register and word queue hold at most one word, so a valid head waits only while the head word
+  waits for its write, which the count above puts at 18 cycles when it needs a move.
+* Each reset is held over four edges of both clocks at the start. A later reset or lane clear ends the obligation,
+  because it discards the report and sets the same bits.
+
+The writer's word queue, head carrier, head position and move grants are cut and left free, since the whole writer
+did not converge: abc pdr proved the FIFO's own properties in 25 minutes but not the latency. The head-wait
+assumption stands for them. The proof has three steps, each assuming only what the steps before proved. Step 1
+(smtbmc z3, k-induction of depth 6, any clocks) shows the pointer and synchronizer order, where the report sits at
+each stage, that at most eight pops come before the flagged word's, and that the waiting cycles are at most 18 per
+pop plus the current wait. Step 2 (the same engine, with the interface's clocks) bounds the empty head to 11 cycles
+before the flagged word is written and 3 after. Step 3 (abc pdr with aigsmt z3) derives the bound from them, about
+nine head waits and 24 edges more. The same chain proves a bound of 188, while 187 was undecided after 10 minutes,
+and it still proves 200 with a head wait of 19. A head wait of 20 would need the writer's faster pops, which are not
+proved. A task with the bound at 16 fails with a 46-cycle
+counterexample in which the flagged word is popped at the 15th edge, and a search from reset with no lemmas reaches
+a drop and its report. The drop proof took 7 minutes 47 seconds at two threads, step 1 alone 7 minutes 10 seconds.
 
 A drop that no later word follows has no bound: if ``rx_clk<n>`` stops with no lane reset, the flag waits for the
-next accepted word.
+next accepted word. Once the lane sends again, the same count holds from its first edge. The write side's copy of
+the read pointer moves only on ``rx_clk<n>`` edges, so a FIFO that was full at the stop looks full for two edges
+after the restart and can drop the first samples too, which the same flag reports.
 
 Logic and layout change
 -----------------------
@@ -905,7 +935,14 @@ Run                       What it covers
                           AXI4-Stream assertions
 ``test=loop_lock``        loop lock at a rate offset, compared with the model, and the lock bit
 ``test=registers``        every register's reset value, read and write, W1C, unused addresses, four-phase handshake
-                          assertions
+                          assertions. Then a lane FIFO backlog: every carrier at RATE 0x28000 on ramp samples, so
+                          that mu alternates between 0 and one half and every sample changes an output, and
+                          ``core_clk`` stopped for exactly five lane cycles at an edge clear of every lane clock
+                          edge while all lanes send. Each FIFO then takes five samples before any ``core_clk``
+                          edge reads the first. The stops repeat until each lane's first stopped sample has fallen
+                          at every entry, every output is predicted and no overflow bit may be set. The run fails
+                          on fewer than five rising or five falling lane edges in a stop, or if 40 stops do not
+                          reach every entry
 ``test=pipeline_writes``  RATE, KP and KI writes timed at every cycle of a carrier's pipeline, compared with the
                           model
 ``test=lane_reset``       each ``rx_rst_n<n>`` alone mid-traffic, 8 ns long (the minimum) at every phase of the
@@ -926,11 +963,21 @@ Run                       What it covers
                           phase also stops ``core_clk`` for 40 ns while lane 2 keeps sending and the other lanes'
                           clocks are held. Every status read is predicted: 0 before a drop, the lane's four bits
                           after an output has shown one, set again after each W1C, the lane clear's bits after a
-                          lane reset with a report waiting, and 0 after it with the rates in range
+                          lane reset with a report waiting, and 0 after it with the rates in range. A further
+                          phase drops a sample that no later sample follows: lane 2 sends alone into its full
+                          FIFO with ``core_clk`` stopped, and its clock stops before ``core_clk`` restarts.
+                          Accesses timed to the edge read nothing for 1,000 cycles of the stop and the lane's
+                          four bits at most 200 cycles after the lane restarts. A second drop is followed by a
+                          lane reset that starts in the stop, with the clock run four cycles before the release.
+                          Nothing is read before the release, the lane clear's four bits after it, and no stale
+                          report once the lane sends again
 ``test=enable``           carrier enable and disable, no beat of a carrier after its disable is acknowledged, a
                           disabled carrier's window held 33 words behind, and enabling writes applied at every edge
                           of a word period and every wheel phase while all carriers are disabled, with no overflow
-                          bit set
+                          bit set. A cover point finds the window that each enable's first outputs show. A window
+                          one word behind at an edge by which another trial, whose even half went out no later
+                          before its reference edge, already showed the move made, means that the write was
+                          applied over a due silent move not yet made. The run fails if no trial shows that
 ``test=lane_clocks``      lane clocks at other phases and at ppm offsets
 ``test=feedthrough``      the feedthrough's two-edge latency, and ``fabric_rst_n`` alone mid-traffic with a transfer in
                           the first cycle after it
@@ -954,6 +1001,11 @@ lane FIFO clear proof   ``make formal``              ``tests/formal/lane_fifo.sb
                                                      proved with abc pdr in 7 min 20 s, and it fails on a copy
                                                      whose write side the core reset does not clear and on a
                                                      reset with no clock edge inside.
+drop report bound       ``make formal``              ``tests/formal/drop_report.sby``: the drop report's
+                                                     200-cycle bound under the assumptions of Report latency,
+                                                     in three steps. A task at a bound of 16 must fail and a
+                                                     search from reset must reach a drop and its report, and
+                                                     the target fails on any other outcome.
 four-state simulation   ``scripts/xsim.sh``          Icarus on the RTL or a netlist (``tests/xsim``), with
                                                      ``core_clk`` stopped in reset and then every reset held
                                                      8 ns. No control output is unknown after reset.
@@ -977,8 +1029,9 @@ hand-off read-back      ``make handoff``             every view read back as a c
 drop latency probe      ``eco/tests/``               ECO 1: the patched bench's overflow run with a probe
                         ``drop_latency_probe.sh``    bound in beside it, which may read inside the design.
                                                      It times every lane FIFO drop to its report in
-                                                     ``core_clk`` edges against the 200-cycle bound, and
-                                                     fails on a drop that is never reported.
+                                                     ``core_clk`` edges against the 200-cycle bound, a
+                                                     report that waits across a stop of the lane clock from
+                                                     the restart, and fails on a drop that is never reported.
 silent drop on the      ``eco/tests/``               ECO 1: the patched overflow run on release 1.0's RTL,
 release RTL             ``release_rtl_drop.sh``      which must fail as a silent drop. It fails itself when
                                                      given the patched RTL, whose run passes.
@@ -1003,35 +1056,25 @@ Mutant    Change                            Why no run fails
           whenever out of reset
 ========  ================================  ==========================================================================
 
-A second draw (``--seed 2``) is caught 28 of 30 over all modules and 17 of 20 in control logic. Its survivors are
+A second draw (``--seed 2``) is caught 29 of 30 over all modules and 17 of 20 in control logic. Its survivors are
 named below by place, because a draw's numbers move when the RTL changes. Mutants 2 and 13 of that draw (a low
 product bit of the order-2 interpolator) were caught only once the overflow run gave carrier 15 a phase and samples
 that put a product one step below a rounding boundary, and mutant 11 (33 output credits for 34) only once the
-enable run drained a stalled output after an idle slot. No sequence at the ports inside the operating range (a RATE
-that the carrier wheel can serve, 0x1E1E2 or more) shows the rest. In ``signoff/trb_eco1.toml``, on the patched
-RTL and bench, the first draw gives the same 30 of 30 and 17 of 20 with the same three survivors, and the second the
-same 28 of 30 and 17 of 20 with the same five. No mutant of either draw falls in the ECO's new logic.
+enable run drained a stalled output after an idle slot. Mutant 17 (lane 2's FIFO entry 0 also written with entry
+4, ``trb_lane_fifo.sv`` line 97) loses a word only while entry 0 is unread when entry 4 is written, so the FIFO
+must hold five words. No run held that many without dropping until release 1.2.1, and the drop phase's watched
+carriers read every second ring entry. The registers run's backlog phase now catches it, with carrier 10's 13th
+output one step off in I. No sequence at the ports inside the operating range (a RATE that the carrier wheel can
+serve, 0x1E1E2 or more) shows the rest.
+
+Both draws give the same result in all three configurations, on release 1.0's RTL and bench in
+``signoff/trb.toml`` and on the patched RTL and bench in ``signoff/trb_eco1.toml`` and ``signoff/trb_recovery.toml``:
+the first 30 of 30 and 17 of 20 with the three survivors above, and the second 29 of 30 and 17 of 20 with the four
+below. No mutant of either draw falls in the ECO's new logic.
 
 ========  ================================  ==========================================================================
 Mutant    Change                            Why no run fails
 ========  ================================  ==========================================================================
-17        lane 2's FIFO entry 0 also        Entry 0 is lost only if it is still unread when entry 4 is written, so the
-          written with entry 4              FIFO must then hold five words, the written one included. A bind probe
-          (``trb_lane_fifo.sv`` line 97)    found at most two in every run but overflow (five there, at rates below
-                                            the range), and two over 17.5 us with every carrier at RATE 0x20000 or
-                                            0x1E000. Only carriers stopped at RATE 0 stall the lane head for long
-                                            enough. With carriers 2, 10 and 14 stopped, up to four writes of entry 4
-                                            in 17 us met an unread entry 0, but the same setting filled the FIFO and
-                                            lost a word with five of eight seeds. Stopping carriers 2 and 10 lost a
-                                            word with two of three seeds, and one stopped carrier reached five words
-                                            but never at entry 4. No test outside the range therefore fails the mutant
-                                            while the design passes with margin. Since ECO 1 the drop phase of the
-                                            patched overflow run fills lane 2's FIFO, but its watched carriers read
-                                            every second ring entry, and from the sign-off's all-ones start the
-                                            overwritten word never reaches a checked output. A check that a carrier's
-                                            lane sample count only rises, tried in a scratch copy of the bench,
-                                            catches the mutant from random starts but not from that one. A watched
-                                            carrier that reads every entry would be needed, and is not written.
 18        bank 4's registered write         The write row and word registers load only with a real write, so between
           enable stuck at 1                 writes the macro rewrites the row that it last wrote with the word that
           (``trb_sram_bank.sv`` line 49)    it already holds. Only a core reset changes the pair, which moves the row

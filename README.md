@@ -9,7 +9,9 @@ fabric bus passes through on its own clock, and an unclocked four-phase register
 controls. The specification is `doc/plan.rst`, the ports and registers `doc/interface.rst`, and what a chip team
 needs `doc/integration.rst`.
 
-Release 1.2 is release 1.1 with its power and area recovered, and the same function. The recovery runs as stages
+Release 1.2.1 is release 1.2 with a stronger testbench and a proof of the drop report's bound. Its RTL,
+constraints, flow and layout are release 1.2's, which a `make signoff` from an empty build folder rebuilt with the
+same figures. Release 1.2 is release 1.1 with its power and area recovered, and the same function. The recovery runs as stages
 on release 1.1's routed database (`eco/recovery.mk`): cells with slack move to a higher threshold voltage, a
 smaller size and, for XNOR2, XOR2, AOI and OAI gates, the kit's narrower drives below x1; hold buffers that the
 extracted slack no longer needs come out, the scan chains are restitched by clock net and placement, and a few
@@ -34,39 +36,53 @@ Release 1.0's figures come from the hold-fixed pass, which the clean run of rele
 judged by `signoff run signoff/trb_eco1.toml --record`: SIGNOFF PASS, 29 checks, with the own checks passing on
 the ECO layout (`runs/eco1.rst`). The release 1.2 figures come from the recovery's fourth run, `make recovery` on the files of commit 35074cd
 in the build folder of a clean checkout of commit 1c10219, and from `signoff run signoff/trb_recovery.toml` on
-its layout (`runs/release12.rst`, `runs/recovery.rst`): SIGNOFF PASS, with `--release` too.
+its layout (`runs/release12.rst`, `runs/recovery.rst`): SIGNOFF PASS, with `--release` too. The release 1.2.1
+column's bench, mutant and coverage figures come from `signoff run --only lock,design,bench,coverage,mutants` on
+each of the three configurations at commit 4303d68, the first draw and with `--seed 2` the second
+(`runs/verification121.rst`). Its layout figures are release 1.2's, which `make signoff` in a clean checkout of commit
+ed989a0, with an empty build folder, rebuilt with the same values (`runs/release12.rst`).
 
-| target (the specification's) | release 1.0 | release 1.1 (ECO 1) | release 1.2 (recovery) |
-|---|---|---|---|
-| bench: every run passes on the RTL | 12 of 12 | 12 of 12 on the patched RTL, the drop phase in the overflow run | 12 of 12, the same RTL and bench as release 1.1 |
-| throughput, `bench_carrier_msps_min` >= 62.5 MS/s | 63.094 MS/s | 63.094 MS/s | 63.094 MS/s |
-| mutants (26 of 30, 14 of 20 in control) | 30 of 30, 17 of 20; second draw 28 of 30, 17 of 20 | 30 of 30, 17 of 20; second draw 28 of 30, 17 of 20 (probe) | 30 of 30, 17 of 20; the second draw was not run again |
-| coverage of lines and branches >= 90% | 99.7%, 99.5% | 99.7%, 99.5% | 99.7%, 99.5% |
-| about 48,000 placed cells | 52,550 logic cells (63,494 placed) | 52,791 logic cells (63,654 placed) | 52,791 logic cells (61,478 placed) |
-| die 1.6:1, utilization 54% at the start; goal `die_area_um2` <= 22,400 | 22,376.7 um2, 57.9% final | 22,376.7 um2, 58.1% final | 22,376.7 um2, 55.8% final |
-| ECO goals: added <= 220, removed 0, moved 0, resized <= 20, nets rerouted <= 800 | -- | 160, 0, 0, 0, 443 | -- |
-| recovery goals: added <= 800, removed <= 4,000, moved 0, resized <= 26,000, nets rerouted <= 32,000 | -- | -- | 132, 2,308, 0, 23,715, 27,948 |
-| recovery goal `power_mw` <= 91.5 | -- | -- | 91.01 mW |
-| recovery goal `cell_area_um2` <= 9,574 | 9,843.6 um2 | 9,869.7 um2 | 9,381.5 um2 |
-| setup at SS, both modes | func +18.2 ps, shift +107.2 ps, TNS 0 | func +17.9 ps, shift +107.2 ps, TNS 0 | func +19.8 ps, shift +79.7 ps, TNS 0 |
-| hold at SS, TT and FF, both modes | +14.4, +9.6, +2.1 ps, TNS 0 | +14.5, +8.8, +2.1 ps, TNS 0 | +28.8, +15.0, +5.1 ps, TNS 0 |
-| core_clk insertion <= 350 ps, skew <= 80 ps | 284.4, 39.7 ps at SS; 180.5, 31.6 ps at FF | the same | 284.6, 39.7 ps at SS; 179.3, 30.6 ps at FF |
-| lane capture insertion <= 120 ps, spread <= 20 ps, pin-to-D within 40 ps | at most 86.3, 3.0, 30.9 ps | at most 86.5, 3.0, 32.1 ps | at most 86.1, 3.0, 30.4 ps |
-| lane port skew (sign-off's port check, 100 ps) | at most 52.7 ps | at most 53.2 ps | at most 52.6 ps |
-| clock-pin slew <= 60 ps at TT | 34.9 ps | 34.9 ps | 34.6 ps |
-| every clock-tree pin <= 60 ps at SS and FF, both modes (the SDC's clock-path limit) | 56.6 ps at SS, 50.4 ps at FF | the same, over 15,238 pins | 56.4 ps at SS, 50.0 ps at FF, over 15,238 pins |
-| SLVT <= 25% of cells | 6.1% | 6.1% | 1.1% |
-| signal routing M1 to M7, power M8 and M9 | no wire above M7; 0 router violations, overflow 0 | the same | the same |
-| DRC, LVS | 0 markers, passes | 0 markers, passes | 0 markers, passes |
-| static IR drop <= 3% per rail | at most 1.80% | at most 1.80% | at most 1.77% |
-| power | 93.4 mW | 93.5 mW | 91.0 mW |
-| scan: every chain shifts on the final netlist | 16 of 16 | 16 of 16, lane chains 319 flops | 16 of 16, restitched |
-| no control output unknown after reset (four-state) | passes | passes on the patched RTL | passes on the patched RTL |
-| hand-off views written and read back | 13 views, lane skew reports pass at SS and FF | the same, from the ECO layout | the same, from the recovered layout |
+| target (the specification's) | release 1.0 | release 1.1 (ECO 1) | release 1.2 (recovery) | release 1.2.1 (verification) |
+|---|---|---|---|---|
+| bench: every run passes on the RTL | 12 of 12 | 12 of 12 on the patched RTL, the drop phase in the overflow run | 12 of 12, the same RTL and bench as release 1.1 | 12 of 12 on both RTLs, with the backlog, cover point and stopped-lane phases |
+| throughput, `bench_carrier_msps_min` >= 62.5 MS/s | 63.094 MS/s | 63.094 MS/s | 63.094 MS/s | 63.094 MS/s |
+| mutants (26 of 30, 14 of 20 in control) | 30 of 30, 17 of 20; second draw 28 of 30, 17 of 20 | 30 of 30, 17 of 20; second draw 28 of 30, 17 of 20 (probe) | 30 of 30, 17 of 20; the second draw was not run again | 30 of 30, 17 of 20; second draw 29 of 30, 17 of 20, in all three configurations |
+| coverage of lines and branches >= 90% | 99.7%, 99.5% | 99.7%, 99.5% | 99.7%, 99.5% | 99.7%, 99.5% |
+| about 48,000 placed cells | 52,550 logic cells (63,494 placed) | 52,791 logic cells (63,654 placed) | 52,791 logic cells (61,478 placed) | release 1.2's, rebuilt |
+| die 1.6:1, utilization 54% at the start; goal `die_area_um2` <= 22,400 | 22,376.7 um2, 57.9% final | 22,376.7 um2, 58.1% final | 22,376.7 um2, 55.8% final | release 1.2's, rebuilt |
+| ECO goals: added <= 220, removed 0, moved 0, resized <= 20, nets rerouted <= 800 | -- | 160, 0, 0, 0, 443 | -- | -- |
+| recovery goals: added <= 800, removed <= 4,000, moved 0, resized <= 26,000, nets rerouted <= 32,000 | -- | -- | 132, 2,308, 0, 23,715, 27,948 | release 1.2's, rebuilt |
+| recovery goal `power_mw` <= 91.5 | -- | -- | 91.01 mW | release 1.2's, rebuilt |
+| recovery goal `cell_area_um2` <= 9,574 | 9,843.6 um2 | 9,869.7 um2 | 9,381.5 um2 | release 1.2's, rebuilt |
+| setup at SS, both modes | func +18.2 ps, shift +107.2 ps, TNS 0 | func +17.9 ps, shift +107.2 ps, TNS 0 | func +19.8 ps, shift +79.7 ps, TNS 0 | release 1.2's, rebuilt |
+| hold at SS, TT and FF, both modes | +14.4, +9.6, +2.1 ps, TNS 0 | +14.5, +8.8, +2.1 ps, TNS 0 | +28.8, +15.0, +5.1 ps, TNS 0 | release 1.2's, rebuilt |
+| core_clk insertion <= 350 ps, skew <= 80 ps | 284.4, 39.7 ps at SS; 180.5, 31.6 ps at FF | the same | 284.6, 39.7 ps at SS; 179.3, 30.6 ps at FF | release 1.2's, rebuilt |
+| lane capture insertion <= 120 ps, spread <= 20 ps, pin-to-D within 40 ps | at most 86.3, 3.0, 30.9 ps | at most 86.5, 3.0, 32.1 ps | at most 86.1, 3.0, 30.4 ps | release 1.2's, rebuilt |
+| lane port skew (sign-off's port check, 100 ps) | at most 52.7 ps | at most 53.2 ps | at most 52.6 ps | release 1.2's, rebuilt |
+| clock-pin slew <= 60 ps at TT | 34.9 ps | 34.9 ps | 34.6 ps | release 1.2's, rebuilt |
+| every clock-tree pin <= 60 ps at SS and FF, both modes (the SDC's clock-path limit) | 56.6 ps at SS, 50.4 ps at FF | the same, over 15,238 pins | 56.4 ps at SS, 50.0 ps at FF, over 15,238 pins | release 1.2's, rebuilt |
+| SLVT <= 25% of cells | 6.1% | 6.1% | 1.1% | release 1.2's, rebuilt |
+| signal routing M1 to M7, power M8 and M9 | no wire above M7; 0 router violations, overflow 0 | the same | the same | release 1.2's, rebuilt |
+| DRC, LVS | 0 markers, passes | 0 markers, passes | 0 markers, passes | release 1.2's, rebuilt |
+| static IR drop <= 3% per rail | at most 1.80% | at most 1.80% | at most 1.77% | release 1.2's, rebuilt |
+| power | 93.4 mW | 93.5 mW | 91.0 mW | release 1.2's, rebuilt |
+| scan: every chain shifts on the final netlist | 16 of 16 | 16 of 16, lane chains 319 flops | 16 of 16, restitched | release 1.2's, rebuilt |
+| no control output unknown after reset (four-state) | passes | passes on the patched RTL | passes on the patched RTL | release 1.2's, rebuilt |
+| hand-off views written and read back | 13 views, lane skew reports pass at SS and FF | the same, from the ECO layout | the same, from the recovered layout | release 1.2's, rebuilt |
+| drop report readable within 200 `core_clk` cycles (interface, Lane FIFO drops) | -- (drops are silent) | probe: at most 16 cycles over 91 drops | the same RTL | proved by `make formal` under a head wait of 18 cycles; probe at most 16 cycles over 120 drops, 52 after a lane restart |
 
 The bank views are typical only, so paths through the banks and the banks' power are estimates.
 
 ## Closed and open
+
+Release 1.2.1 closes two gaps in the lane FIFO's verification and rebuilds release 1.2 from an empty build folder.
+The registers run now holds five or more words in every lane FIFO while every carrier reads every sample, which
+catches mutant 17 of the second draw (an entry written again while unread). The enable run has a cover point, seen
+from the ports, for the state that mutant 28 of the first draw needs, and fails without it. The patched overflow run
+drops a sample that no later sample follows and stops the lane clock, and *TRB interface*, Lane FIFO drops, now
+states the bound after a restart and what a lane reset that starts in the stop does. `make formal` proves the drop
+report's 200-cycle bound under the assumptions in `doc/plan.rst`, Report latency. The RTL, constraints, flow and
+layout are release 1.2's.
 
 Release 1.2 recovered 2.45 mW of power and 488 um2 of cell area from release 1.1's routed layout, with the same
 function, ports, pins, outline, placement of every kept cell and clock tree (`[frozen]` in
@@ -107,25 +123,29 @@ SIGNOFF PASS with the own checks passing (`runs/release.rst`).
   than before. The chains stage does not weigh a flop's setup slack when it picks the next flop.
 - Release 1.2 uses the kit's drives below x1 in 7,703 gates, which the flow bars at placement to ease congestion.
   They routed clean in place, but a later full placement and route of this netlist would need them allowed.
-- Release 1.2 was built by rerunning the recovery stages in the build folder of the clean checkout at 1c10219;
-  `make signoff` from an empty build folder was not run at the new commit.
 - Release 1.2's scan chains have a new order. A pattern set written for release 1.1's order shifts wrong bits into
   it; no ATPG pattern set was rebuilt, and the chains were simulated for shift only.
 
 - A lane FIFO can still fill and drop samples with two or more of a lane's carriers below `RATE` 0x1E1E2, or while
-  `core_clk` is stopped. Since ECO 1 every drop is reported, but the samples are lost. The 200-cycle bound on the
-  report rests on a count in the plan and on a probe that saw at most 16 cycles; no proof of it was run. A drop
-  that no later sample follows, with the lane clock stopped and no lane reset, is not reported until the lane
-  sends again.
+  `core_clk` is stopped. Since ECO 1 every drop is reported, but the samples are lost. A drop that no later sample
+  follows, with the lane clock stopped and no lane reset, is not reported until the lane sends again, and a FIFO
+  that was full at the stop can drop the first samples after the restart.
+- The drop report's 200-cycle bound is proved with the writer's word queue, head position and move grants cut, and
+  with the writer assumed to leave a valid FIFO head for at most 18 cycles. That figure comes from a count in the
+  plan, not a proof, and the chain proves 200 only up to a head wait of 19. The proof asserts each reset once, at
+  its start.
 - Two carriers of a lane at `RATE` 0 alone drop a sample only now and then, so the bench's drop phase also stops
   `core_clk` for 40 ns to make the drops certain.
-- Three control mutants of the first draw survive (92, 98 and 109), and five of the second (by place, in
-  `doc/plan.rst`), in both configurations. None changes what the ports show inside the operating range. Mutant 17
-  of the second draw (a lane FIFO entry written twice) needs a full FIFO, which the ECO's drop phase makes, but no
-  checked output reads the overwritten word from the sign-off's start state.
-- The enable run's sweep reaches the state that mutant 28 needs, a CTRL write applied while its carrier's head word
-  waits for a late silent move, only through the writer's present priority and lane timing. The bench cannot see
-  from the ports that it reached it; a probe outside the bench saw it at least twice on every seed tried.
+- Three control mutants of the first draw survive (92, 98 and 109), and four of the second (18, 94, 97 and 108, by
+  place in `doc/plan.rst`), in all three configurations. None changes what the ports show inside the operating
+  range.
+- The registers run's FIFO backlog stays one word below a drop: the write side's late copy of the read pointer saw
+  seven entries in use. It covers every entry only because the entries are used in turn, which the interface does
+  not state.
+- The enable run's cover point for a CTRL write applied over a due, late silent move compares trials with each
+  other, and assumes that a sample's way from the lane to the writer depends only on when it was sent. It hit 9 of
+  154 trials that showed their window, all at edge 15.
+- In the patched overflow run, carriers 2 and 6 stay on the drop phase's looser check to the end of the run.
 - The resets pass at their minimum lengths and also far below them in RTL simulation, so the bench shows no margin
   below the minimum; the margin rests on the reset derivation in the specification.
 - The scan shift simulation runs in Verilator, which has no unknown value: a floating net reads 0 and can show
@@ -146,7 +166,7 @@ KLayout's Python module (`$PYTHON_EXE`) and Python 3 with NumPy. Nothing is fetc
 | `make ci` | `signoff run --only lock,design,bench,coverage,mutants` on `signoff/trb.toml` and then on `signoff/trb_eco1.toml`, beside the flow through placement, the placement gate, the floorplan check and `signoff run --early` on the placed database |
 | `make bench` | the 12 bench runs through `signoff run --only lock,design,bench` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make formal` | the lane FIFO clear proof (about 7 minutes) |
+| `make formal` | the lane FIFO clear proof and the drop report's bound proof on the patched copy (about 23 minutes at two threads) |
 | `make synth floorplan pdn scan place` | the flow stages, each writing `build/flow/N_stage.odb` |
 | `make stitch cts groute route finish` | scan chains, clock trees, routing, fill and GDS |
 | `make picture`, `make eco1-picture` | the layout picture by unit, `runs/layout.png` of release 1.0 and `runs/layout_eco1.png` of the ECO layout |
