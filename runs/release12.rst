@@ -31,9 +31,49 @@ project's files of commit 35074cd, and the sign-off runs from the project's fold
    passed, and ``signoff run signoff/trb_eco1.toml -j 4`` SIGNOFF PASS, 30 passed, each with its record compared
    and passing, and the lock compared.
 
-``make signoff`` from an empty build folder was not run at the new commits: it would have repeated release 1.0's
-and ECO 1's stages, whose inputs did not change, and taken about four hours. Its recovery stages are exactly those
-of step 1.
+``make signoff`` from an empty build folder was not run at the new commits then. The clean rebuild below ran it at
+commit ed989a0.
+
+The clean rebuild at ed989a0
+============================
+
+A clean checkout of commit ed989a0, the last commit of release 1.2, lay in a folder of its own outside the project's
+folder, with its build folder linked to an empty folder and an empty home. ``make signoff`` ran there at 8 threads
+from 01:18 to 05:59 UTC, 280 minutes 36 seconds, with exit 0. It took longer than the 224 minutes at 1c10219
+because mutant runs, a formal proof and a CI run shared the machine for part of it::
+
+    SIGNOFF PASS trb: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS trb_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS trb_recovery: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    signoff: own checks and sign-off of all three configurations exit 0
+
+The own checks passed on all three layouts: the placement gate (0 failed), the clock report in both modes, XSIM
+PASS and SCAN PASS, and all 13 hand-off views of the recovered layout written and read back (``eco1: own checks
+exit 0``, ``recovery: own checks exit 0``). The lock is not applicable outside the project's folder.
+
+Every figure of the three sign-off runs, 119, 124 and 124, equals that of the runs on release 1.2's working build
+(step 5 of the fourth run for ``signoff/trb.toml`` and ``signoff/trb_eco1.toml``, and the record run of step 3),
+except the RTL simulation time. So
+every figure in ``runs/signoff.csv`` and in the README matches, and no figure differs beyond the record check's
+tolerance. The final DEF and netlist of release 1.0, ECO 1 and the recovery are byte for byte those of the working
+build, and every ``clock:`` line of the six clock reports is the same.
+
+Release 1.2.1 at 851887a
+========================
+
+Release 1.2.1 changes the testbench, the ECO's bench patch, the drop latency probe, ``make formal`` and the
+documents, and no RTL, constraint or flow script (``runs/verification121.rst``). The flow stages do not read the
+bench, so ``make signoff`` at commit 851887a in the same checkout's build folder reused every flow stage by its
+digest and repeated only the patched copy of the sources, the sign-off runs and the own checks.
+
+From the project's folder at commit 851887a, where the lock is compared, with its build folder linked to the clean
+checkout's, ``signoff run signoff/trb_recovery.toml --release -j 8`` ran from 05:59 to 06:26 UTC beside that
+``make signoff``::
+
+    SIGNOFF PASS trb_recovery: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its report has ``release`` true and nothing open or not run. The new bench passed on the synthesized and final
+netlists from three random starts and from all ones (gatesim, 24 of 24), and every figure equals the record.
 
 The third run: the clean checkout at 1c10219
 ============================================

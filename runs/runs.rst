@@ -241,3 +241,21 @@ that the stage does not give.
      - 0
      - 9,381
      - Release 1.2
+   * - release 1.2: make signoff in a clean checkout at ed989a0 (281 minutes, 8 threads, shared machine)
+     - GDS, sign-off of three configurations and hand-off; PASS, PASS, PASS, layouts and figures equal to the records
+     - +19.8
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 9,381
+     - Release 1.2
+   * - release 1.2.1: signoff run signoff/trb_recovery.toml --release at 851887a on the clean checkout's build
+     - sign-off of the recovered layout with the new bench, SIGNOFF PASS (30), gatesim 24 of 24
+     - +19.8
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 9,381
+     - Release 1.2

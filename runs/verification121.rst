@@ -120,7 +120,10 @@ reach      smtbmc z3 from reset            FAIL, as   7 min 46 s, a drop and its
 =========  ==============================  =========  ==================================================
 
 The times of step2 and prove include waiting for step1 in the same job. The clear proof in the same run took 15
-minutes 5 seconds under the load, against 7 minutes 20 seconds alone.
+minutes 5 seconds under the load, against 7 minutes 20 seconds alone. ``make formal`` at commit 851887a, from the
+project's folder beside the CI run and a back-end run, ended with exit 0 in 19 minutes 35 seconds: the clear proof
+PASS in 10 minutes 7 seconds, then step1, step2 and prove PASS and short and reach FAIL as expected, in 9 minutes 27
+seconds.
 
 The whole writer did not converge: with only its ports and two internal nets cut, abc pdr ran for about 25 minutes
 at two threads and proved 7 of 11 properties, the FIFO's own and the flag's, but not the latency. The proof
@@ -149,8 +152,8 @@ configurations, against 40.
 Not run or open
 ---------------
 
-* The gate-level runs of the new bench, on the synthesized and final netlists, were not run here. They run in
-  ``make signoff`` at the release commit.
+* The gate-level runs of the new bench were not part of these runs. They passed in ``signoff run
+  signoff/trb_recovery.toml --release`` at commit 851887a (``runs/release12.rst``).
 * The proof's head wait of 18 cycles rests on the plan's count, which is not proved.
 * The backlog phase stays one word below a drop, and covers every entry only because the entries are used in turn.
 * The cover point compares trials with each other and assumes that a sample's way from the lane to the writer

@@ -99,7 +99,9 @@ The fourth run reran every recovery stage from the size stage on, in the build f
 `signoff run signoff/trb_recovery.toml --record` gave SIGNOFF PASS, 29 passed, and at commit 817b662
 `signoff run signoff/trb_recovery.toml --release` gave SIGNOFF PASS, 30 passed, with nothing open. The own checks
 passed on the recovered layout, and `signoff/trb.toml` and `signoff/trb_eco1.toml` gave SIGNOFF PASS again on the
-same build (`runs/release12.rst`). `make signoff` from an empty build folder was not run at the new commits.
+same build (`runs/release12.rst`). `make signoff` in a clean checkout of commit ed989a0 with an empty build folder
+then rebuilt all three layouts byte for byte, with SIGNOFF PASS for all three configurations, the own checks passing
+and every sign-off figure equal to the records (280 minutes at 8 threads, on a shared machine).
 
 ECO 1 closed the first known weakness of release 1.0: a sample dropped at a full lane FIFO now sets the overflow bits
 of the lane's four carriers, readable within 200 `core_clk` cycles while the lane keeps sending (`doc/interface.rst`,
