@@ -66,6 +66,17 @@ documents, and no RTL, constraint or flow script (``runs/verification121.rst``).
 bench, so ``make signoff`` at commit 851887a in the same checkout's build folder reused every flow stage by its
 digest and repeated only the patched copy of the sources, the sign-off runs and the own checks.
 
+That ``make signoff`` ran from 05:59 to 07:20 UTC, 80 minutes 33 seconds, with exit 0, and built no flow stage::
+
+    SIGNOFF PASS trb: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS trb_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS trb_recovery: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    signoff: own checks and sign-off of all three configurations exit 0
+
+The own checks passed again on all three layouts (gate 0 failed, clock report in both modes, XSIM PASS, SCAN PASS,
+13 hand-off views). The new bench passed in every configuration, on the RTL and on the netlists, and every figure
+but the RTL simulation time equals the clean rebuild's.
+
 From the project's folder at commit 851887a, where the lock is compared, with its build folder linked to the clean
 checkout's, ``signoff run signoff/trb_recovery.toml --release -j 8`` ran from 05:59 to 06:26 UTC beside that
 ``make signoff``::
@@ -125,4 +136,5 @@ CI
 ``.ci/run`` on a clean clone with an empty home passed at commit 1c10219 (17 minutes 49 seconds), at commit f05a9c1
 (21 minutes 28 seconds) and at commit 9032131 (15 minutes 48 seconds): ``ci: function exit 0, flow exit 0``.
 At commit 817b662 it passed in 23 minutes 16 seconds, beside the release sign-off run, and at commit 129dcd1 in 20
-minutes 22 seconds.
+minutes 22 seconds. For release 1.2.1 it passed at commit 851887a in 22 minutes 14 seconds and at commit b8ae305 in
+21 minutes 2 seconds, each beside a back-end run.

@@ -259,3 +259,12 @@ that the stage does not give.
      - 0
      - 9,381
      - Release 1.2
+   * - release 1.2.1: make signoff at 851887a in the clean checkout's build folder (81 minutes, flow stages reused)
+     - sign-off of three configurations with the new bench and the own checks; PASS, PASS, PASS
+     - +19.8
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 9,381
+     - Release 1.2

@@ -101,7 +101,9 @@ The fourth run reran every recovery stage from the size stage on, in the build f
 passed on the recovered layout, and `signoff/trb.toml` and `signoff/trb_eco1.toml` gave SIGNOFF PASS again on the
 same build (`runs/release12.rst`). `make signoff` in a clean checkout of commit ed989a0 with an empty build folder
 then rebuilt all three layouts byte for byte, with SIGNOFF PASS for all three configurations, the own checks passing
-and every sign-off figure equal to the records (280 minutes at 8 threads, on a shared machine).
+and every sign-off figure equal to the records (280 minutes at 8 threads, on a shared machine). At release 1.2.1's
+commit 851887a, `make signoff` in that build folder reused every flow stage and gave SIGNOFF PASS for all three
+configurations with the new bench, and `signoff run signoff/trb_recovery.toml --release` passed.
 
 ECO 1 closed the first known weakness of release 1.0: a sample dropped at a full lane FIFO now sets the overflow bits
 of the lane's four carriers, readable within 200 `core_clk` cycles while the lane keeps sending (`doc/interface.rst`,
