@@ -114,14 +114,18 @@ set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set_max_delay 940 -ignore_clock_latency -from $register_inputs
 set_false_path -hold -from $register_inputs
 
-# Register port outputs go to an unclocked requester, which samples reg_rdata
-# only after it has seen reg_ack. Bound them to one core period and drop hold.
+# Register port outputs go to an unclocked requester. reg_rdata is loaded two
+# core_clk edges before the ack flop rises, so under these bounds every data bit
+# settles at its pin at least 942 ps, less the clock skew between the two
+# flops, before reg_ack rises there. Bound them to one core period and drop hold.
 set register_outputs [get_ports {reg_ack reg_rdata[*]}]
 set_max_delay 940 -ignore_clock_latency -to $register_outputs
 set_false_path -hold -to $register_outputs
 
-# Resets are asserted asynchronously and released through two-flop synchronizers
-# in each domain. Bound their wiring to one core period and drop removal.
+# core_rst_n and fabric_rst_n are asserted asynchronously and released through
+# two-flop synchronizers. rx_rst_n<n>, and fabric_rst_n for the data stages,
+# enter two-flop synchronizers at their D pins, so that both edges are taken at
+# clock edges. Bound their wiring to one core period and drop removal and hold.
 set reset_inputs [get_ports {core_rst_n rx_rst_n* fabric_rst_n}]
 set_max_delay 940 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

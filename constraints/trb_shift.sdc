@@ -78,7 +78,8 @@ set_output_delay {*}$outside -max 2000 $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
 
 # Register port: an unclocked four-phase handshake whose request enters through
-# a two-flop synchronizer, with bundled data. Bound it to 940 ps and drop hold.
+# a two-flop synchronizer, with bundled data. reg_rdata is loaded two core_clk
+# edges before the ack flop rises. Bound the port to 940 ps and drop hold.
 set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set_max_delay 940 -ignore_clock_latency -from $register_inputs
 set_false_path -hold -from $register_inputs
@@ -86,8 +87,10 @@ set register_outputs [get_ports {reg_ack reg_rdata[*]}]
 set_max_delay 940 -ignore_clock_latency -to $register_outputs
 set_false_path -hold -to $register_outputs
 
-# Resets are asserted asynchronously and released through two-flop synchronizers
-# in each domain. Bound their wiring to 940 ps and drop removal.
+# core_rst_n and fabric_rst_n are asserted asynchronously and released through
+# two-flop synchronizers. rx_rst_n<n>, and fabric_rst_n for the data stages,
+# enter two-flop synchronizers at their D pins. Bound their wiring to 940 ps and
+# drop removal and hold.
 set reset_inputs [get_ports {core_rst_n rx_rst_n* fabric_rst_n}]
 set_max_delay 940 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

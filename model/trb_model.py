@@ -116,3 +116,79 @@ def run_carrier(samples, rate=0x20000, kp=0, ki=0, lock_threshold=0x400, farrow_
             setattr(carrier, name, value)
         outputs.append(carrier.issue(samples))
     return outputs
+
+
+def lane_carriers(lane):
+    """Carriers n, n + 4, n + 8 and n + 12 of lane n."""
+    return [lane + 4 * position for position in range(4)]
+
+
+class LaneDropFlag:
+    """Write side of a lane FIFO's drop report.
+
+    A sample offered while the FIFO is full is dropped and raises the flag. The next sample written carries
+    the flag with it and lowers it, so the report reaches the core with that sample. A lane or core reset
+    discards the flag.
+    """
+
+    def __init__(self):
+        self.pending = False
+
+    def offer(self, full):
+        """Offer one sample; return (written, carries_report)."""
+        if full:
+            self.pending = True
+            return False, False
+        carries_report = self.pending
+        self.pending = False
+        return True, carries_report
+
+    def reset(self):
+        self.pending = False
+
+
+class OverflowStatus:
+    """Sticky overflow bits of the 16 carriers, shown as STATUS[c] bit 1 and OVERFLOW_ALL bit c.
+
+    Since ECO 1, the pop of a sample that carries a drop report sets the bits of the lane's four carriers,
+    as a lane clear does, whether or not the ring writer keeps that sample.
+    """
+
+    def __init__(self):
+        self.bits = 0
+
+    def cycle(self, overflow_moves=(), lane_clears=(), reported_drops=(), clear_mask=0):
+        """Apply one core_clk cycle's events and return the bits after it.
+
+        overflow_moves are the carriers moved by an enabled overflow, lane_clears the lanes cleared after a lane
+        reset, reported_drops the lanes that popped a sample carrying a drop report, and clear_mask the ones
+        written to STATUS bit 1 or OVERFLOW_ALL. A set wins over a clear of the same bit in the same cycle.
+        """
+        set_mask = 0
+        for carrier in overflow_moves:
+            set_mask |= 1 << carrier
+        for lane in list(lane_clears) + list(reported_drops):
+            for carrier in lane_carriers(lane):
+                set_mask |= 1 << carrier
+        self.bits = (self.bits & ~clear_mask) | set_mask
+        return self.bits
+
+    def core_reset(self):
+        self.bits = 0
+
+    def status(self, carrier, lock=False):
+        """STATUS[c]: bit 0 lock, bit 1 overflow."""
+        return ((self.bits >> carrier) & 1) << 1 | int(lock)
+
+    def overflow_all(self):
+        return self.bits
+
+
+def status_clear_mask(carrier, write_data):
+    """Bits cleared by a write to STATUS[c]."""
+    return ((write_data >> 1) & 1) << carrier
+
+
+def overflow_all_clear_mask(write_data):
+    """Bits cleared by a write to OVERFLOW_ALL."""
+    return write_data & 0xFFFF

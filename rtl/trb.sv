@@ -45,6 +45,7 @@ module trb #(
 
   logic            core_sync_rst_n;
   logic            fabric_sync_rst_n;
+  logic            fabric_run;
   logic [3:0]      rx_clk;
   logic [3:0]      rx_rst_n;
   logic [3:0]      rx_sync_rst_n;
@@ -56,6 +57,7 @@ module trb #(
   logic [4*33-1:0] lane_data;
   logic [3:0]      lane_pop;
   logic [3:0]      lane_clear;
+  logic [3:0]      lane_drop;
 
   // Group the lane pins
   assign rx_clk = {rx_clk3, rx_clk2, rx_clk1, rx_clk0};
@@ -76,12 +78,24 @@ module trb #(
     .rst_n(fabric_sync_rst_n)
   );
 
+  // Stop the feedthrough's data stages from a level that changes only at fabric_clk edges, because the
+  // reset does not clear them
+  trb_sync2 u_fabric_run_sync (
+    .clk(fabric_clk),
+    .rst_n(1'b1),
+    .d(fabric_rst_n),
+    .q(fabric_run)
+  );
+
   // Lanes
   for (genvar n = 0; n < 4; n++) begin : g_lane
-    trb_reset_sync u_rx_reset_sync (
+    // Take the lane reset into rx_clk on both edges, so that the capture and the FIFO's write side,
+    // which it does not clear, see it change only at clock edges
+    trb_sync2 u_rx_reset_sync (
       .clk(rx_clk[n]),
-      .async_rst_n(rx_rst_n[n]),
-      .rst_n(rx_sync_rst_n[n])
+      .rst_n(1'b1),
+      .d(rx_rst_n[n]),
+      .q(rx_sync_rst_n[n])
     );
 
     trb_lane_capture u_capture (
@@ -97,6 +111,7 @@ module trb #(
     trb_lane_fifo u_fifo (
       .wr_clk(rx_clk[n]),
       .wr_rst_n(rx_rst_n[n]),
+      .wr_run(rx_sync_rst_n[n]),
       .wr_valid(word_valid[n]),
       .wr_data(word[33*n +: 33]),
       .rd_clk(core_clk),
@@ -105,6 +120,7 @@ module trb #(
       .rd_data(lane_data[33*n +: 33]),
       .rd_pop(lane_pop[n]),
       .rd_clear(lane_clear[n]),
+      .rd_drop(lane_drop[n]),
       .scan_en(scan_en)
     );
   end
@@ -120,6 +136,7 @@ module trb #(
     .lane_data(lane_data),
     .lane_pop(lane_pop),
     .lane_clear(lane_clear),
+    .lane_drop(lane_drop),
     .m_axis_tdata(m_axis_tdata),
     .m_axis_tuser(m_axis_tuser),
     .m_axis_tsymbol(m_axis_tsymbol),
@@ -137,6 +154,7 @@ module trb #(
   trb_feedthrough u_feedthrough (
     .clk(fabric_clk),
     .rst_n(fabric_sync_rst_n),
+    .run(fabric_run),
     .scan_en(scan_en),
     .in_data(ft_in_data),
     .in_ctrl(ft_in_ctrl),

@@ -3,6 +3,7 @@
 module trb_feedthrough (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         run,
   input  logic         scan_en,
   input  logic [255:0] in_data,
   input  logic [15:0]  in_ctrl,
@@ -19,7 +20,7 @@ module trb_feedthrough (
   // Hold the data stages while the fabric is in reset, when ft_out_ctrl is 0 and the data is unused
   trb_clock_gate u_data_gate (
     .clk(clk),
-    .enable(rst_n),
+    .enable(run),
     .scan_en(scan_en),
     .gated_clk(data_clk)
   );

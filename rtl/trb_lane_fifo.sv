@@ -5,6 +5,7 @@ module trb_lane_fifo #(
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst_n,
+  input  logic             wr_run,
   input  logic             wr_valid,
   input  logic [WIDTH-1:0] wr_data,
   input  logic             rd_clk,
@@ -13,12 +14,12 @@ module trb_lane_fifo #(
   output logic [WIDTH-1:0] rd_data,
   input  logic             rd_pop,
   output logic             rd_clear,
+  output logic             rd_drop,
   input  logic             scan_en
 );
 
   localparam int DEPTH = 8;
 
-  logic             wr_clear_source_n;
   logic             wr_clear_n;
   logic [3:0]       wr_bin;
   logic [3:0]       wr_gray;
@@ -27,34 +28,32 @@ module trb_lane_fifo #(
   logic             wr_enable;
   logic [DEPTH-1:0] entry_enable;
   logic [DEPTH-1:0] entry_clk;
-  logic [WIDTH-1:0] entry [DEPTH];
+  logic [WIDTH:0]   entry [DEPTH];
+  logic             drop_pending;
 
-  logic             rd_lane_rst_n;
-  logic             rd_clear_n;
+  logic             rd_lane_run;
+  logic             rd_empty;
   logic [3:0]       rd_bin;
   logic [3:0]       rd_gray;
   logic [3:0]       wr_gray_seen;
   logic             rd_enable;
   logic             lane_clear_pending;
 
-  // Clear both sides on either reset. The clear asserts asynchronously in both domains at
-  // once, so neither side can sample the other's pointer from before it, as long as the reset
-  // lasts over one edge of each clock.
-  assign wr_clear_source_n = wr_rst_n & rd_rst_n;
-
+  // Clear both pointers on a core reset, which also clears everything that reads the FIFO
   trb_reset_sync u_wr_clear_sync (
     .clk(wr_clk),
-    .async_rst_n(wr_clear_source_n),
+    .async_rst_n(rd_rst_n),
     .rst_n(wr_clear_n)
   );
 
-  trb_reset_sync u_rd_lane_sync (
+  // Take the lane reset into core_clk on both edges. Its assertion must reach the ring writer only at
+  // clock edges, so the read side stops and flushes from a synchronized level and no pointer jumps.
+  trb_sync2 u_rd_lane_sync (
     .clk(rd_clk),
-    .async_rst_n(wr_rst_n),
-    .rst_n(rd_lane_rst_n)
+    .rst_n(1'b1),
+    .d(wr_rst_n),
+    .q(rd_lane_run)
   );
-
-  assign rd_clear_n = rd_rst_n & rd_lane_rst_n;
 
   // Pointers cross as Gray code
   trb_sync2 #(
@@ -70,7 +69,7 @@ module trb_lane_fifo #(
     .WIDTH(4)
   ) u_wr_gray_sync (
     .clk(rd_clk),
-    .rst_n(rd_clear_n),
+    .rst_n(rd_rst_n),
     .d(wr_gray),
     .q(wr_gray_seen)
   );
@@ -78,7 +77,8 @@ module trb_lane_fifo #(
   // Write side
   assign full = (wr_gray == {~rd_gray_seen[3:2], rd_gray_seen[1:0]});
 
-  assign wr_enable = wr_valid & wr_clear_n & ~full;
+  // Stop writing while the lane is in reset, from wr_run, which changes only at wr_clk edges
+  assign wr_enable = wr_valid & wr_run & wr_clear_n & ~full;
 
   always_ff @(posedge wr_clk) begin
     if (!wr_clear_n) begin
@@ -90,9 +90,21 @@ module trb_lane_fifo #(
     end
   end
 
+  // Since ECO 1: remember a word dropped at a full FIFO until the next word is written, and write it
+  // as one more bit of that word, so that the report crosses with the word under the Gray pointers.
+  always_ff @(posedge wr_clk) begin
+    if (!wr_clear_n || !wr_run) begin
+      drop_pending <= 1'b0;
+    end else if (wr_enable) begin
+      drop_pending <= 1'b0;
+    end else if (wr_valid && full) begin
+      drop_pending <= 1'b1;
+    end
+  end
+
   // Gate each entry by its write enable
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic [WIDTH-1:0] word;
+    logic [WIDTH:0] word;
 
     assign entry_enable[i] = wr_enable & (wr_bin[2:0] == 3'(i));
 
@@ -104,7 +116,7 @@ module trb_lane_fifo #(
     );
 
     always_ff @(posedge entry_clk[i]) begin
-      word <= wr_data;
+      word <= {drop_pending, wr_data};
     end
 
     assign entry[i] = word;
@@ -112,14 +124,20 @@ module trb_lane_fifo #(
 
   // Read side. The entries are read on core_clk only after their write has crossed with the
   // write pointer, so the path from an entry to the core is a bounded crossing, not a timed path.
-  assign rd_valid = rd_clear_n & (rd_gray != wr_gray_seen);
+  assign rd_empty = (rd_gray == wr_gray_seen);
 
-  assign rd_enable = rd_valid & rd_pop;
+  assign rd_valid = rd_lane_run & ~rd_empty;
 
-  assign rd_data = entry[rd_bin[2:0]];
+  // Discard the lane's words while it is in reset, one a cycle, so the read pointer keeps to Gray steps
+  assign rd_enable = ~rd_empty & (rd_pop | ~rd_lane_run);
+
+  assign rd_data = entry[rd_bin[2:0]][WIDTH-1:0];
+
+  // Since ECO 1: the word at the head follows one or more dropped words
+  assign rd_drop = entry[rd_bin[2:0]][WIDTH];
 
   always_ff @(posedge rd_clk) begin
-    if (!rd_clear_n) begin
+    if (!rd_rst_n) begin
       rd_bin <= '0;
       rd_gray <= '0;
     end else if (rd_enable) begin
@@ -134,8 +152,8 @@ module trb_lane_fifo #(
       lane_clear_pending <= 1'b0;
       rd_clear <= 1'b0;
     end else begin
-      lane_clear_pending <= ~rd_lane_rst_n;
-      rd_clear <= lane_clear_pending & rd_lane_rst_n;
+      lane_clear_pending <= ~rd_lane_run;
+      rd_clear <= lane_clear_pending & rd_lane_run;
     end
   end
 
@@ -156,8 +174,8 @@ module trb_lane_fifo #(
   assert property (@(posedge wr_clk) disable iff (!wr_clear_n) wr_count_seen <= 4'd8);
   assert property (@(posedge wr_clk) disable iff (!wr_clear_n) !(wr_enable && wr_count_seen == 4'd8));
   assert property (@(posedge wr_clk) disable iff (!wr_clear_n) $countones(wr_gray ^ $past(wr_gray)) <= 1);
-  assert property (@(posedge rd_clk) disable iff (!rd_clear_n) rd_count_seen <= 4'd8);
-  assert property (@(posedge rd_clk) disable iff (!rd_clear_n) !(rd_enable && rd_gray == wr_gray_seen));
-  assert property (@(posedge rd_clk) disable iff (!rd_clear_n) $countones(rd_gray ^ $past(rd_gray)) <= 1);
+  assert property (@(posedge rd_clk) disable iff (!rd_rst_n) rd_count_seen <= 4'd8);
+  assert property (@(posedge rd_clk) disable iff (!rd_rst_n) !(rd_enable && rd_gray == wr_gray_seen));
+  assert property (@(posedge rd_clk) disable iff (!rd_rst_n) $countones(rd_gray ^ $past(rd_gray)) <= 1);
 
 endmodule

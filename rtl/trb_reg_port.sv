@@ -30,8 +30,8 @@ module trb_reg_port (
 
   typedef enum logic [1:0] {
     IDLE,
-    CTRL_SETTLE,
-    CTRL_WAIT,
+    SETTLE,
+    WAIT,
     ACKED
   } state_t;
 
@@ -62,6 +62,7 @@ module trb_reg_port (
   logic        enable_clk;
 
   // Pending CTRL write
+  logic        ctrl_access;
   logic [3:0]  ctrl_carrier;
   logic        ctrl_value;
   logic        ctrl_apply;
@@ -91,13 +92,16 @@ module trb_reg_port (
   end
 
   // Serve the handshake, holding a CTRL write until its carrier is idle
-  assign ctrl_apply = (state == CTRL_WAIT) & ~busy[ctrl_carrier]
+  assign ctrl_apply = (state == WAIT) & ctrl_access & ~busy[ctrl_carrier]
                     & ~(issue_valid & (issue_carrier == ctrl_carrier));
 
+  // Raise the acknowledge two edges after reg_rdata is loaded, so that the data settles at its pins a
+  // whole cycle ahead of reg_ack under the same 0.94 ns output bound
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
       ack <= 1'b0;
+      ctrl_access <= 1'b0;
       ctrl_carrier <= '0;
       ctrl_value <= 1'b0;
       ctrl_hold <= '0;
@@ -110,22 +114,24 @@ module trb_reg_port (
       case (state)
         IDLE: begin
           if (request) begin
+            state <= SETTLE;
+            ctrl_access <= 1'b0;
             if (reg_we && reg_addr[6:4] == 3'b011) begin
-              state <= CTRL_SETTLE;
+              ctrl_access <= 1'b1;
               ctrl_carrier <= carrier;
               ctrl_value <= reg_wdata[0];
               ctrl_hold <= 16'(1) << carrier;
-            end else begin
-              state <= ACKED;
-              ack <= 1'b1;
             end
           end
         end
-        CTRL_SETTLE: begin
-          state <= CTRL_WAIT;
+        SETTLE: begin
+          state <= WAIT;
         end
-        CTRL_WAIT: begin
-          if (ctrl_apply) begin
+        WAIT: begin
+          if (!ctrl_access) begin
+            state <= ACKED;
+            ack <= 1'b1;
+          end else if (ctrl_apply) begin
             state <= ACKED;
             ack <= 1'b1;
             ctrl_hold <= '0;
@@ -300,6 +306,7 @@ module trb_reg_port (
   // Check the port serves one access per request
   assert property (@(posedge clk) disable iff (!rst_n) ack -> (state == ACKED));
   assert property (@(posedge clk) disable iff (!rst_n) (ctrl_hold & (ctrl_hold - 16'd1)) == 16'd0);
-  assert property (@(posedge clk) disable iff (!rst_n) (state == CTRL_WAIT) -> ctrl_hold[ctrl_carrier]);
+  assert property (@(posedge clk) disable iff (!rst_n) (state == WAIT && ctrl_access) -> ctrl_hold[ctrl_carrier]);
+  assert property (@(posedge clk) disable iff (!rst_n) $rose(ack) -> $stable(reg_rdata) && $past(state) == WAIT);
 
 endmodule

@@ -8,6 +8,7 @@ module trb_ring_writer (
   input  logic [4*33-1:0]   lane_data,
   output logic [3:0]        lane_pop,
   input  logic [3:0]        lane_clear,
+  input  logic [3:0]        lane_drop,
   input  logic [15:0]       enable,
   input  logic [16*12-1:0]  instant_m,
   input  logic [15:0]       move_hold,
@@ -25,6 +26,7 @@ module trb_ring_writer (
   // Lane input registers
   logic [3:0]  in_valid;
   logic [32:0] in_data [4];
+  logic [3:0]  in_drop;
   logic [3:0]  in_clk;
 
   // Lane carrier positions
@@ -124,13 +126,15 @@ module trb_ring_writer (
       .gated_clk(in_clk[n])
     );
 
-    logic [32:0] held;
+    logic [33:0] held;
 
+    // Since ECO 1, bit 33 holds the lane FIFO's drop report of the popped sample
     always_ff @(posedge in_clk[n]) begin
-      held <= lane_data[33*n +: 33];
+      held <= {lane_drop[n], lane_data[33*n +: 33]};
     end
 
-    assign in_data[n] = held;
+    assign in_data[n] = held[32:0];
+    assign in_drop[n] = held[33];
   end
 
   // Number the popped sample and pair it
@@ -483,13 +487,15 @@ module trb_ring_writer (
     end
   end
 
-  // Flag lost samples and overflow moves
+  // Flag lost samples and overflow moves. Since ECO 1, a popped sample that follows a word dropped at the
+  // full lane FIFO flags the lane's four carriers, as a lane clear does.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       overflow_set <= '0;
     end else begin
       for (int c = 0; c < 16; c++) begin
         overflow_set[c] <= lane_clear[c % 4]
+                         | (in_valid[c % 4] & in_drop[c % 4])
                          | (move_grant[c % 4] & (head_pos[c % 4] == 2'(c / 4)) & enable[c]);
       end
     end

@@ -71,13 +71,27 @@ modes = ["func"]
 reason = "a FIFO entry is written on rx_clk and read on core_clk only once the synchronized write pointer shows it full"
 
 [[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "fabric_rst_n", "rx_rst_n*"]
+scheme = "synchroniser"
+from = ["rx_rst_n*"]
+to = ["g_lane[*].u_rx_reset_sync.meta", "g_lane[*].u_fifo.u_rd_lane_sync.meta"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through a two-flop synchronizer in each domain that it clears"
+reason = "a lane reset clears none of the state that it stops (the FIFO pointers, the capture registers and the ring writer's lane inputs), so it reaches the lane clock and core_clk only through two-flop synchronizers that take both of its edges at clock edges"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["fabric_rst_n"]
+to = ["u_fabric_run_sync.meta"]
+modes = ["func"]
+reason = "the fabric reset does not clear the feedthrough's data stages, so their clock gate is stopped from a two-flop synchronizer that changes only at fabric_clk edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["func"]
+reason = "the core and fabric resets are asserted asynchronously and released through a two-flop synchronizer in their domain; their assertion reaches only state that they clear, and data registers that are written again before anything reads them"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_core_reset_sync.rst_n"]
 modes = ["func"]
-reason = "the core reset also clears each lane FIFO's write side, through a reset synchronizer on the lane clock"
+reason = "the core reset also clears each lane FIFO's pointers and drop flag on the write side, through a reset synchronizer on the lane clock"
