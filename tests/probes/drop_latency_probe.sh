@@ -1,24 +1,19 @@
 #!/usr/bin/env bash
-# Lane drop report latency on the patched copy's overflow run
+# Lane drop report latency over the overflow run
 
 set -u
 cd "$(dirname "$0")/../.."
 
-src=build/eco1/src
-build=build/eco1/probe
+build=build/probe
 run=${RUN:-overflow}
 seed=${SEED:-1}
-if [ ! -f "$src/.patched" ]; then
-  echo "PROBE FAIL: $src is not patched; run make eco1-src first"
-  exit 1
-fi
 mkdir -p "$build"
 
-# Build the patched bench with the probe beside it
+# Build the bench with the probe beside it
 echo "building trb_tb with the drop latency probe"
 if ! verilator --binary --timing -j 4 -Wno-fatal --assert --timescale 1ns/1ps --top-module trb_tb \
-    -Mdir "$build/obj" "$src"/rtl/*.sv tb/models/*.sv "$src"/tb/trb_tb_model.sv "$src"/tb/trb_tb.sv \
-    eco/tests/drop_latency_probe.sv > "$build/build.log" 2>&1; then
+    -Mdir "$build/obj" rtl/*.sv tb/models/*.sv tb/trb_tb_model.sv tb/trb_tb.sv \
+    tests/probes/drop_latency_probe.sv > "$build/build.log" 2>&1; then
   tail -n 30 "$build/build.log"
   echo "PROBE FAIL: build failed, see $build/build.log"
   exit 1
