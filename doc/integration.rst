@@ -61,11 +61,12 @@ and connects release 1.1 unchanged. Take its views from ``build/eco1/handoff/``,
 the ECO layout.
 
 The one functional change is in the status. Since ECO 1, a sample that a lane FIFO drops sets the overflow bit of
-each of the lane's four carriers, in ``STATUS[c]`` bit 1 and ``OVERFLOW_ALL``, within 200 ``core_clk`` cycles
-while the lane keeps sending (*TRB interface*, Lane FIFO drops). Software that sees a carrier's overflow bit can no
-longer take the carrier's samples for whole. A report can land between your read of the bits and the write that
-clears them, so compare the clearing write's ``reg_rdata`` with what you read. A lane FIFO drops only with two or
-more of the lane's carriers below ``RATE`` 0x1E1E2, or while ``core_clk`` is stopped and the lane keeps sending.
+each of the lane's four carriers, in ``STATUS[c]`` bit 1 and ``OVERFLOW_ALL``, within 200 ``core_clk`` cycles,
+counting only cycles in which ``core_clk`` runs, while the lane keeps sending (*TRB interface*, Lane FIFO drops).
+Software that sees a carrier's overflow bit can no longer take the carrier's samples for whole. A report can land
+between your read of the bits and the write that clears them, so compare the clearing write's ``reg_rdata`` with
+what you read. A lane FIFO drops only with two or more of the lane's carriers whose step (``RATE`` plus its
+correction) is below 0x1E1E2, or while ``core_clk`` is stopped and the lane keeps sending.
 
 The tables below give release 1.0's figures, from the hold-fixed pass. On the ECO layout they moved by at most
 1.2 ps, as the run record *ECO 1: lane FIFO drop report* lists.

@@ -27,8 +27,9 @@ Port                          Dir  Width  Clock                        Edge  Tim
 ``core_clk``                  in   1                                   S     941.17 ps, insertion at most 350 ps, skew
                                                                              at most 80 ps
 ``core_rst_n``                in   1      asynchronous                 S     see Resets
-``rx_clk<n>``                 in   1                                   N     2 ns, insertion at most 120 ps, spread at
-                                                                             most 20 ps
+``rx_clk<n>``                 in   1                                   N     2 ns, each cycle from 1.94 to 2.06 ns,
+                                                                             jitter included, insertion at most
+                                                                             120 ps, spread at most 20 ps
 ``rx_rst_n<n>``               in   1      asynchronous                 N     see Resets
 ``rx_data<n>``                in   16     ``rx_clk<n>``, both edges    N     valid from 350 ps before to 350 ps after
                                                                              every edge at the pin, pin-to-D within
@@ -81,14 +82,14 @@ following sample takes the next position (n+4, n+8, n+12, then n again). A frame
 position 0. After a reset or a lane clear, samples are dropped until the first sample with frame 1. Each lane
 crosses into ``core_clk`` through an 8-entry FIFO, and a sample offered while it is full is dropped.
 
-The FIFO never fills while every enabled carrier's ``RATE`` is 0x1E1E2 or more, which is the most output that the
-carrier wheel serves (66.4 MS/s per carrier at 125 MS/s in). In every bench run at such rates with ``core_clk``
-running, a probe outside the bench saw at most two of the eight entries in use. A lower ``RATE`` asks for more
-output than the wheel serves, so the carrier overflows continuously, and its overflow moves hold up the lane's
-head. With two or more such carriers on one lane (for example at ``RATE`` 0), the FIFO can fill, and a sample of
-any of that lane's four carriers is then dropped. With two such carriers this is rare, but it is certain while
-``core_clk`` is stopped and the lane keeps sending. Until the next frame bit, the lane's later samples then go to
-the wrong carriers.
+The FIFO never fills while every enabled carrier's step (``RATE`` plus its correction, see Phase advance) is 0x1E1E2
+or more, which is the most output that the carrier wheel serves (66.4 MS/s per carrier at 125 MS/s in). In every
+bench run at such rates with ``core_clk`` running, a probe outside the bench saw at most two of the eight entries in
+use. A lower step asks for more output than the wheel serves, so the carrier overflows continuously, and its
+overflow moves hold up the lane's head. With two or more such carriers on one lane (for example at ``RATE`` 0), the
+FIFO can fill, and a sample of any of that lane's four carriers is then dropped. With one such carrier on a lane,
+the FIFO never fills. With two such carriers a drop is rare, but it is certain while ``core_clk`` is stopped and the
+lane keeps sending. Until the next frame bit, the lane's later samples then go to the wrong carriers.
 
 Since ECO 1, the block reports every such drop in the overflow bits of all four carriers of the lane, as in
 Lane FIFO drops below.
@@ -127,10 +128,11 @@ The port is unclocked and uses a four-phase handshake with bundled data.
 
 The bundled signals must be stable from before ``reg_req`` rises until after ``reg_req`` falls. ``reg_rdata`` holds
 the addressed register's value at the start of each access, which for a write is the value before the write. It is
-valid while ``reg_ack`` is high and is kept until the next access starts or a core reset. ``reg_ack`` rises at
-least two ``core_clk`` cycles after ``reg_req``. A write is applied at the ``core_clk`` edge that raises
-``reg_ack``. A CTRL write may wait up to 21 more cycles, because its acknowledge rises only after the carrier's
-last write-back (see Concurrent requests).
+valid while ``reg_ack`` is high and is kept until the next access starts or a core reset. ``reg_ack`` rises at the
+fifth ``core_clk`` edge after ``reg_req`` rises (two for the synchronizer, one that starts the access and loads
+``reg_rdata``, and two more), and falls at the third edge after ``reg_req`` falls. A write is applied at the
+``core_clk`` edge that raises ``reg_ack``. A CTRL write may wait up to 21 more cycles, because its acknowledge rises
+only after the carrier's last write-back (see Concurrent requests).
 
 ``reg_ack`` is the ack flop ANDed with the synchronized core reset, so it goes low as soon as ``core_rst_n`` is
 asserted, even while ``core_clk`` is stopped. A request that is still high when the reset ends is served once, as
@@ -218,6 +220,9 @@ otherwise the slot is a bubble:
 * no move of this carrier lands at E0 or at either of the two edges before it,
 * no CTRL write to this carrier is waiting.
 
+The wheel takes the enable and a waiting CTRL write in the cycle after it samples m, and a CTRL write waits from
+the edge that starts its access.
+
 Phase advance
 -------------
 
@@ -271,7 +276,7 @@ that sample from the FIFO, whether or not it keeps the sample, and a register ac
 edge or later reads them. Several drops before the next accepted sample give one report.
 
 * While ``rx_clk<n>`` runs and the lane keeps sending, the bits are readable at most 200 ``core_clk`` cycles
-  after the ``rx_clk<n>`` edge that drops the sample.
+  after the ``rx_clk<n>`` edge that drops the sample, counting only cycles in which ``core_clk`` runs.
 * If ``rx_clk<n>`` stops after a drop with no lane reset, the report waits for the lane's next accepted sample.
   Once the lane sends again, the bits are readable at most 200 ``core_clk`` cycles after the first rising edge of
   ``rx_clk<n>``. The write side's copy of the read pointer moves only on ``rx_clk<n>`` edges, so a FIFO that was
@@ -294,9 +299,10 @@ Enable and disable
 ------------------
 
 Writing ``CTRL[c]`` bit 0 from 0 to 1 clears the carrier's mu, integrator, stored correction, history p and h,
-symbol toggle and lock counter, and keeps m. The next output is on-time. Writing 0 stops issues from the next
-slot, and issues already in the pipeline complete with their outputs and write-backs before ``reg_ack`` rises.
-While ``m_axis_tready`` stays high, no beat of the carrier follows the acknowledge.
+symbol toggle and lock counter, and keeps m. The next output is on-time. Writing 0 stops issues from the next slot,
+and issues already in the pipeline complete with their outputs and write-backs before ``reg_ack`` rises. Their beats
+can still wait in the output queue and follow the acknowledge. While ``m_axis_tready`` stays high, the last one
+leaves within 34 cycles of it.
 
 Farrow interpolator
 -------------------
@@ -339,8 +345,9 @@ for every issue k, with kp and ki (unsigned 16 bits) captured at the issue and i
 
 The lock counter lc (4 bits) changes at every on-time output. It becomes min(lc + 1, 15) when abs(e) is below
 ``LOCK_THRESHOLD`` and 0 otherwise, with abs(e) formed at 17 bits. The lock bit is lc = 15. The counter is cleared
-by a reset, an enable and an enabled carrier's overflow move. The correction of every output, and the integrator
-and lock counter of an on-time output, are written at E19 of its issue.
+by a reset, an enable and an enabled carrier's overflow move. An overflow move's clear takes effect at its own edge
+and wins over an update at that edge, and a later update counts from 0. The correction of every output, and the
+integrator and lock counter of an on-time output, are written at E19 of its issue.
 
 Feedthrough
 ===========
@@ -349,7 +356,7 @@ Feedthrough
 ``fabric_clk``. While ``fabric_rst_n`` is low, ``ft_out_ctrl`` is 0 at once, without a clock edge, and the control
 bits of both stages are cleared. The data bits are not reset, and ``ft_out_data`` holds its last value. From the
 fourth rising edge of ``fabric_clk`` after ``fabric_rst_n`` rises, both outputs again follow the inputs two edges
-later.
+later. Until then ``ft_out_ctrl`` stays 0, and ``ft_out_data`` can change from the third edge.
 
 Resets
 ======
@@ -367,8 +374,8 @@ Reset              Effect at the ports
 ``fabric_rst_n``   ``ft_out_ctrl`` low at once, ``ft_out_data`` holding its last value
 =================  ===============================================================================
 
-Each reset must be held for at least four cycles of the slowest clock whose logic it clears, with every clock
-running. The derivation is in *TRB timing-recovery elastic sample buffer*, section Resets.
+Each reset must be held for at least four cycles of the slowest clock whose logic it clears, with every clock that
+it clears running. The derivation is in *TRB timing-recovery elastic sample buffer*, section Resets.
 
 =================  ==================================  =========  ===========
 Reset              Clocks that it clears               ``func``   ``shift``
@@ -378,12 +385,13 @@ Reset              Clocks that it clears               ``func``   ``shift``
 ``fabric_rst_n``   ``fabric_clk``                      5 ns       20 ns
 =================  ==================================  =========  ===========
 
-A lane reset can start while ``rx_clk<n>`` is stopped, but the clock must then run for four cycles before the
-reset ends. The FIFO's write side clears its pointer only at ``rx_clk<n>`` edges, so a lane reset that ends before
-the clock has run can show the FIFO's old words to the core again. ``core_rst_n`` must also last until a requester
-that has seen ``reg_ack`` has lowered ``reg_req``. When
-``rx_rst_n<n>`` rises between two edges, the first sample that lane n can accept is the one whose I is captured at
-the third rising edge of ``rx_clk<n>`` after the release. A reset may lose samples but never creates one.
+A lane reset can start while ``rx_clk<n>`` is stopped, but the clock must then run for four cycles before the reset
+ends. The FIFO's write side clears its pointer only at ``rx_clk<n>`` edges, so a lane reset that ends before the
+clock has run can show the FIFO's old words to the core again. ``core_rst_n`` must also last until a requester that
+has seen ``reg_ack`` has lowered ``reg_req``. When ``rx_rst_n<n>`` rises between two edges, the first sample that
+lane n can accept is the one whose I is captured at the third rising edge of ``rx_clk<n>`` after the release. After
+a core reset, the first sample that lane n can accept is the one whose I is captured at the second rising edge of
+``rx_clk<n>`` after the second ``core_clk`` edge after the release. A reset may lose samples but never creates one.
 
 Concurrent requests
 ===================
@@ -428,18 +436,18 @@ Concurrent requests
    * - a lane FIFO drop and ``core_rst_n`` (since ECO 1)
      - The core reset discards the report and clears the bits.
    * - a register read and a status update
-     - The read returns the value held at the edge that starts the access. Whether that is before or after an
-       update near that edge is free.
+     - The read returns the value held in the cycle before the edge that starts the access.
    * - a register request and ``core_rst_n``
      - ``reg_ack`` falls at once. An unacknowledged request still high at release is served once, at the fifth
        edge after a release between two edges. A requester that has seen ``reg_ack`` lowers ``reg_req`` before
        release, so nothing is served twice.
    * - ``rx_rst_n<n>`` and lane n's traffic
-     - The lane's samples in flight are lost, its four carriers' overflow bits are set and no sample reaches
-       another carrier's ring. Other lanes are not affected.
+     - The samples in the lane's capture registers and FIFO, and the even samples waiting in its pair buffers,
+       are lost. Words already paired are written. The lane's four carriers' overflow bits are set, and no sample
+       reaches another carrier's ring. Other lanes are not affected.
    * - ``rx_rst_n<n>`` overlapping ``core_rst_n``
      - A lane reset that ends after the core reset clears the lane and sets its carriers' overflow bits. One
-       that ends before, or at the same time, leaves them clear. When the two end within a few cycles of each
-       other, either outcome is correct, so read ``STATUS`` after the resets rather than predicting it.
+       that ends before, or at the same time, leaves them clear. When the two end within one ``core_clk`` cycle of
+       each other, either outcome is correct, so read ``STATUS`` after the resets rather than predicting it.
    * - a beat offered and ``core_rst_n``
      - ``m_axis_tvalid`` falls and the beat is withdrawn.

@@ -658,10 +658,10 @@ stalls. A longer stall backs up into the rings.
 ECO 1: lane FIFO drop report
 ============================
 
-Release 1.0 drops a sample offered to a full lane FIFO without any status. With two carriers of lane n below
-``RATE`` 0x1E1E2, the lane's in-range carriers then lose or swap samples while their overflow bits stay 0. Since
-ECO 1, every such drop sets the overflow bits of all four carriers of the lane, as a lane clear does. *TRB
-interface* gives the behavior at the ports, in Lane FIFO drops.
+Release 1.0 drops a sample offered to a full lane FIFO without any status. With two carriers of lane n whose step
+(*TRB interface*, Lanes) is below 0x1E1E2, the lane's in-range carriers then lose or swap samples while their
+overflow bits stay 0. Since ECO 1, every such drop sets the overflow bits of all four carriers of the lane, as a
+lane clear does. *TRB interface* gives the behavior at the ports, in Lane FIFO drops.
 
 Design
 ------
@@ -971,7 +971,8 @@ Run                       What it covers
                           lane reset that starts in the stop, with the clock run four cycles before the release.
                           Nothing is read before the release, the lane clear's four bits after it, and no stale
                           report once the lane sends again
-``test=enable``           carrier enable and disable, no beat of a carrier after its disable is acknowledged, a
+``test=enable``           carrier enable and disable, no beat of a carrier after its disable is acknowledged where
+                          ``m_axis_tready`` stays high and the output queue holds no backlog, a
                           disabled carrier's window held 33 words behind, and enabling writes applied at every edge
                           of a word period and every wheel phase while all carriers are disabled, with no overflow
                           bit set. A cover point finds the window that each enable's first outputs show. A window
@@ -1064,7 +1065,7 @@ enable run drained a stalled output after an idle slot. Mutant 17 (lane 2's FIFO
 4, ``trb_lane_fifo.sv`` line 97) loses a word only while entry 0 is unread when entry 4 is written, so the FIFO
 must hold five words. No run held that many without dropping until release 1.2.1, and the drop phase's watched
 carriers read every second ring entry. The registers run's backlog phase now catches it, with carrier 10's 13th
-output one step off in I. No sequence at the ports inside the operating range (a RATE that the carrier wheel can
+output one step off in I. No sequence at the ports inside the operating range (a step that the carrier wheel can
 serve, 0x1E1E2 or more) shows the rest.
 
 Both draws give the same result in all three configurations, on release 1.0's RTL and bench in
