@@ -8,7 +8,8 @@ The plan was then fixed for every finding. Rows R1 to R12 are the findings of *D
 each from the section of the same number. Rows R13 to R17 were found later, against the fixed plan, and are kept in
 the same form. Rows R18 to R24 are the findings of the review of ECO 1, made before the patch against the
 requirements, the plan and the change, and R25 was found on the first ECO layout. R26 was found by a surviving
-mutant of the second draw and closed in release 1.2.1.
+mutant of the second draw and closed in release 1.2.1. R27 and R28 are faults of the RTL up to release 1.2.1,
+closed in release 1.3.
 
 The last column names what covers each case. Bench runs are named as in ``design.json`` (``test=NAME`` of the
 testbench ``trb_tb``). SVA in the RTL are concurrent assertions inside the modules, checked in every bench run and
@@ -71,7 +72,7 @@ missing.
        caught mid-change by the far side's synchronizer.
      - medium
      - A lane clear empties the lane's four pair buffers, drops samples to the next frame bit and sets the
-       carriers' overflow bits. Both sides of the lane FIFO clear at once, as in R17.
+       carriers' overflow bits. The lane FIFO's words from before the reset are discarded, as in R28.
      - ``test=lane_reset`` asserts each ``rx_rst_n<n>`` alone mid-traffic at its minimum length, at each of the
        four positions of the lane's carrier rotation, so that the next frame after the release falls on each of
        the first four edges. It scores samples in another carrier's ring and expects exactly the lane's four
@@ -88,7 +89,7 @@ missing.
        idempotent.
      - ``test=core_reset`` asserts ``core_rst_n`` at its minimum length in each of the four handshake phases and
        once with ``core_clk`` stopped. A request held across the release is acknowledged exactly once, at the
-       fifth edge, and an access follows in the first cycle after the reset. Covered.
+       seventh edge, and an access follows in the first cycle after the reset. Covered.
    * - R7
      - At power-up ``core_clk`` is stopped during reset and the ack flop can hold 1, so a requester completes a
        read from a block in reset.
@@ -181,10 +182,10 @@ missing.
      - After a lane reset the core side could read a stale FIFO entry as a new sample, because the write pointer's
        zero and the clear indication cross in separate synchronizers.
      - medium
-     - Either reset clears both sides of the FIFO at once, asynchronously, each side through reset synchronizers
-       in its own clock fed from both resets. The pointer synchronizers' first stages are held at zero, so no
-       clear has to cross a synchronizer before the pointers go to zero. It needs one clean edge of each clock
-       inside the reset.
+     - A core reset clears both sides of the FIFO at once, asynchronously, each side through a reset
+       synchronizer in its own clock. The pointer synchronizers' first stages are held at zero, so no clear has
+       to cross a synchronizer before the pointers go to zero. It needs one clean edge of each clock inside the
+       reset. A lane reset clears no pointer, and the FIFO's words are discarded instead (R28).
      - ``test=lane_reset`` and ``make formal`` (``tests/formal/lane_fifo.sby``), which fails on a copy whose write
        side the core reset does not clear. SVA in ``trb_lane_fifo`` on both pointers. Covered. The proof runs
        only by hand, outside CI and ``make signoff``.
@@ -259,8 +260,34 @@ missing.
      - The registers run stops ``core_clk`` for five lane cycles while every lane sends and every carrier reads
        every sample, until each lane's first stopped sample has fallen at every entry.
      - ``test=registers``, in all three configurations. It catches mutant 17 of the second draw. Covered.
+   * - R27
+     - ``reg_rdata`` and ``reg_ack`` were loaded at one ``core_clk`` edge, and each output is bounded to 940 ps on
+       its own, so a ``reg_rdata`` bit could reach its pin after ``reg_ack``. A requester that latches
+       ``reg_rdata`` when ``reg_ack`` rises could take the previous access's value.
+     - high
+     - ``reg_ack`` rises two edges after ``reg_rdata`` is loaded, at the fifth edge after ``reg_req`` rises, or
+       later for a CTRL write that waits. Every data bit then settles at its pin at least 942 ps, less the clock
+       skew, before ``reg_ack``.
+     - The bench's register-port check that ``reg_rdata`` holds the access's value at the edge before
+       ``reg_ack`` rises, in every run. SVA in ``trb_reg_port`` check that ``reg_rdata`` is stable when the ack
+       flop rises. The margin rests on the sign-off timing of both 940 ps bounds and on the 80 ps ``core_clk``
+       skew limit that ``make clock-report`` judges. Covered.
+   * - R28
+     - The assertion of ``rx_rst_n<n>`` reached the ring writer between ``core_clk`` edges, through the FIFO's
+       read side. The writer's held-sample clock gate and its ``in_valid`` flop sample the pop separately, so
+       they could disagree and accept the held sample a second time, at the next carrier position, as a sample
+       in another carrier's word.
+     - medium
+     - The lane reset enters two-flop synchronizers that take both its edges, one on ``rx_clk<n>`` and one on
+       ``core_clk``. It clears neither FIFO pointer. Writes stop, and the read side discards the FIFO's words
+       while it sees the lane in reset. The minimum length is 16 ns, so that every word is discarded.
+     - The lane FIFO proof in ``make formal`` (``tests/formal/lane_fifo.sby``), which lets each sampling element
+       see the assertion at its own edge, and the bench's lane reset runs: ``test=lane_reset``,
+       ``test=all_resets`` and the lane resets of ``test=overflow``. Covered. The proof runs only by hand,
+       outside CI and ``make signoff``.
 
 Four cases are only partly covered. R5 has no core reset swept over the carrier rotation and no reset longer than
-its minimum. R9 is judged on the final layout but not after the tree stage. R5 and R17 also rest on the lane FIFO
-proof, which no automatic run repeats. For ECO 1, the 200-cycle bound is proved only under a head wait that rests on
-a count (R19), and a W1C meeting a report at the same edge rests on the register port's existing rule (R24).
+its minimum. R9 is judged on the final layout but not after the tree stage. R5, R17 and R28 also rest on the lane
+FIFO proof, which no automatic run repeats. For ECO 1, the 200-cycle bound is proved only under a head wait that
+rests on a count (R19), and a W1C meeting a report at the same edge rests on the register port's existing rule
+(R24).

@@ -12,6 +12,26 @@ Every measured figure below stands in a table beside the run that produced it, n
 *Runs*. When a new back-end run replaces the layout, the tables are refreshed with its figures and
 its name.
 
+Release 1.3
+===========
+
+Release 1.3 is a new run of the flow from the merged RTL, which now contains ECO 1. It leaves out the power
+and area recovery of release 1.2, and release 1.2's layout is not its hand-off. Take its views from
+``build/flow/handoff/``, which ``make signoff`` writes from the flow's final layout, and the scan order from
+``build/flow/scan_chains.json``. The drop report of release 1.1 behaves as before. Three changes reach the ports:
+
+* Register port. ``reg_ack`` rises two ``core_clk`` edges later than in release 1.2, at the fifth edge after
+  ``reg_req`` rises, and a request held across a core reset is acknowledged at the seventh edge after the release. A
+  CTRL write is still acknowledged at the first edge from the fifth on at which its carrier is idle. ``reg_rdata``
+  now settles at the block's pins before ``reg_ack`` rises, by the margin given in *TRB interface*, Register port,
+  so your requester can latch it when it sees ``reg_ack`` rise. Keep the difference of your wiring delays from the
+  two pins to the requester well inside that margin.
+* Lane reset. ``rx_rst_n<n>`` must be held longer than in release 1.2, and a lane reset that starts while
+  ``rx_clk<n>`` is stopped must see eight cycles of ``rx_clk<n>`` before it ends (see Resets).
+* Feedthrough. While ``fabric_rst_n`` is low, ``ft_out_data`` can still change at the first two rising edges of
+  ``fabric_clk`` after the fall, and then holds its value until the reset ends. ``ft_out_ctrl`` is 0 at once, as
+  before.
+
 Release 1.2
 ===========
 
@@ -325,18 +345,23 @@ largest distance of a port register's clock arrival from the lane clock's mean a
 Resets
 ======
 
-Every reset is active low, asserted asynchronously and released inside the block through a two-flop synchronizer
-in each domain that it clears. Hold each reset for at least its minimum length, with every clock that it clears
-running. The lengths are those of *TRB interface*, section Resets, and the bench holds every reset at exactly these
-lengths in ``test=lane_reset``, ``test=core_reset``, ``test=all_resets`` and ``test=feedthrough``.
+Every reset is active low. ``core_rst_n`` and ``fabric_rst_n`` are asserted asynchronously and released inside the
+block through a two-flop synchronizer in each domain that they clear. ``rx_rst_n<n>`` enters a two-flop synchronizer
+on ``rx_clk<n>`` and one on ``core_clk``, which take both its edges at clock edges. Hold each reset for at least its
+minimum length, with every clock that it clears running. The lengths are those of *TRB interface*, section Resets,
+and the bench holds every reset at exactly these lengths in ``test=lane_reset``, ``test=core_reset``,
+``test=all_resets`` and ``test=feedthrough``.
 
 ================  ==================================  ============  ===========
 Reset             Clocks that it clears               ``func``      ``shift``
 ================  ==================================  ============  ===========
 ``core_rst_n``    ``core_clk`` and every ``rx_clk``   8 ns          20 ns
-``rx_rst_n<n>``   ``rx_clk<n>`` and ``core_clk``      8 ns          20 ns
+``rx_rst_n<n>``   ``rx_clk<n>`` and ``core_clk``      16 ns         80 ns
 ``fabric_rst_n``  ``fabric_clk``                      5 ns          20 ns
 ================  ==================================  ============  ===========
+
+A lane reset can start while ``rx_clk<n>`` is stopped, but ``rx_clk<n>`` must then run for at least eight cycles
+(16 ns) before the reset ends, so that the lane FIFO's last words are discarded.
 
 The resets can be asserted and released in any order. The logic behind each one restarts two edges of its own
 clock after the release. A requester on the register port that has seen ``reg_ack`` must lower ``reg_req`` before

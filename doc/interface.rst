@@ -47,7 +47,7 @@ Port                          Dir  Width  Clock                        Edge  Tim
 ``reg_we``                    in   1      bundled with ``reg_req``     E     at most 0.94 ns to its register
 ``reg_addr``                  in   7      bundled with ``reg_req``     E     as ``reg_we``
 ``reg_wdata``                 in   32     bundled with ``reg_req``     E     as ``reg_we``
-``reg_rdata``                 out  32     valid with ``reg_ack``       E     at most 0.94 ns from its register
+``reg_rdata``                 out  32     settles before ``reg_ack``   E     at most 0.94 ns from its register
 ``fabric_clk``                in   1                                   W     1.25 ns, both columns balanced
 ``fabric_rst_n``              in   1      asynchronous                 W     see Resets
 ``ft_in_data``                in   256    ``fabric_clk``               W     input delay 625 ps, 588 ps from the pin
@@ -130,15 +130,21 @@ The bundled signals must be stable from before ``reg_req`` rises until after ``r
 the addressed register's value at the start of each access, which for a write is the value before the write. It is
 valid while ``reg_ack`` is high and is kept until the next access starts or a core reset. ``reg_ack`` rises at the
 fifth ``core_clk`` edge after ``reg_req`` rises (two for the synchronizer, one that starts the access and loads
-``reg_rdata``, and two more), and falls at the third edge after ``reg_req`` falls. A write is applied at the
-``core_clk`` edge that raises ``reg_ack``. A CTRL write may wait up to 21 more cycles, because its acknowledge rises
-only after the carrier's last write-back (see Concurrent requests).
+``reg_rdata``, and two more), and falls at the third edge after ``reg_req`` falls. A write other than CTRL is
+applied at the edge that starts the access. A CTRL write is held from that edge until the carrier's last write-back,
+and it is applied, and ``reg_ack`` rises, at the first edge from the fifth on at which its carrier is idle (see
+Concurrent requests).
+
+``reg_rdata`` is loaded at least two edges before ``reg_ack`` rises. In ``func`` every ``reg_rdata`` bit therefore
+settles at its pin at least 942 ps, less the clock skew between its flop and the ack flop, before ``reg_ack`` rises
+there. Within the 80 ps skew limit of ``core_clk`` that is at least 862 ps. In ``shift`` the margin is 9.06 ns less
+that skew. You can latch ``reg_rdata`` when you see ``reg_ack`` rise.
 
 ``reg_ack`` is the ack flop ANDed with the synchronized core reset, so it goes low as soon as ``core_rst_n`` is
-asserted, even while ``core_clk`` is stopped. A request that is still high when the reset ends is served once, as
-a new request. When ``core_rst_n`` rises between two edges, such a request (other than a CTRL write) is
-acknowledged at the fifth ``core_clk`` edge after the release: two edges for the reset synchronizer, two for the
-request synchronizer and one for the access. A requester that has seen ``reg_ack`` must lower ``reg_req`` before
+asserted, even while ``core_clk`` is stopped. A request that is still high when the reset ends is served once, as a
+new request. When ``core_rst_n`` rises between two edges, such a request is acknowledged at the seventh ``core_clk``
+edge after the release: two edges for the reset synchronizer, two for the request synchronizer, one that starts the
+access and two before the acknowledge. A requester that has seen ``reg_ack`` must lower ``reg_req`` before
 ``core_rst_n`` is released. Every write is idempotent, so a request served again after a reset does no harm.
 
 Register map
@@ -286,7 +292,7 @@ edge or later reads them. Several drops before the next accepted sample give one
   sets the same four bits. When the lane reset ends before or with a core reset, the core reset clears them, as
   it does for any lane clear (see Concurrent requests).
 * A lane reset can start while ``rx_clk<n>`` is stopped after a drop. Nothing is reported while the clock stays
-  stopped, with or without the reset. ``rx_clk<n>`` must run for at least four cycles before the reset ends (see
+  stopped, with or without the reset. ``rx_clk<n>`` must run for at least eight cycles before the reset ends (see
   Resets). The waiting report is then discarded, nothing is reported before the reset ends, and the lane clear at
   its end sets the four bits.
 * A core reset discards a waiting report and clears every overflow bit. No drop from before it is reported after
@@ -354,15 +360,18 @@ Feedthrough
 
 ``ft_out_data`` and ``ft_out_ctrl`` equal ``ft_in_data`` and ``ft_in_ctrl`` delayed by exactly two rising edges of
 ``fabric_clk``. While ``fabric_rst_n`` is low, ``ft_out_ctrl`` is 0 at once, without a clock edge, and the control
-bits of both stages are cleared. The data bits are not reset, and ``ft_out_data`` holds its last value. From the
+bits of both stages are cleared. The data bits are not reset. ``ft_out_data`` can still change at the first two
+rising edges of ``fabric_clk`` after ``fabric_rst_n`` falls, and then holds its value until the reset ends. From the
 fourth rising edge of ``fabric_clk`` after ``fabric_rst_n`` rises, both outputs again follow the inputs two edges
 later. Until then ``ft_out_ctrl`` stays 0, and ``ft_out_data`` can change from the third edge.
 
 Resets
 ======
 
-Every reset is active low, asserted asynchronously and released through a two-flop synchronizer in its domain.
-While a domain is in reset, no port that it serves accepts a transfer.
+Every reset is active low. ``core_rst_n`` and ``fabric_rst_n`` are asserted asynchronously and released through a
+two-flop synchronizer in their domain. ``rx_rst_n<n>`` enters two two-flop synchronizers, one on ``rx_clk<n>`` and
+one on ``core_clk``, which take both its edges at clock edges, so the block never sees a lane reset between clock
+edges. While a domain is in reset, no port that it serves accepts a transfer.
 
 =================  ===============================================================================
 Reset              Effect at the ports
@@ -371,27 +380,31 @@ Reset              Effect at the ports
                    state return to their reset values, every lane FIFO is emptied and lane samples
                    are dropped.
 ``rx_rst_n<n>``    lane n's samples are dropped, then lane n is cleared as in Overflow and moves
-``fabric_rst_n``   ``ft_out_ctrl`` low at once, ``ft_out_data`` holding its last value
+``fabric_rst_n``   ``ft_out_ctrl`` low at once, ``ft_out_data`` held after two ``fabric_clk`` edges (see
+                   Feedthrough)
 =================  ===============================================================================
 
-Each reset must be held for at least four cycles of the slowest clock whose logic it clears, with every clock that
-it clears running. The derivation is in *TRB timing-recovery elastic sample buffer*, section Resets.
+Each reset must be held for at least the length in the table, with every clock that it clears running. For
+``core_rst_n`` and ``fabric_rst_n`` that is four cycles of the slowest clock whose logic they clear. A lane reset
+clears no pointer of the lane's FIFO. It stops the FIFO's write side, and while the core side sees the lane in reset
+the FIFO discards its words, so the reset must last until the last of them is discarded. The derivation is in *TRB
+timing-recovery elastic sample buffer*, section Resets.
 
 =================  ==================================  =========  ===========
 Reset              Clocks that it clears               ``func``   ``shift``
 =================  ==================================  =========  ===========
 ``core_rst_n``     ``core_clk`` and every ``rx_clk``   8 ns       20 ns
-``rx_rst_n<n>``    ``rx_clk<n>`` and ``core_clk``      8 ns       20 ns
+``rx_rst_n<n>``    ``rx_clk<n>`` and ``core_clk``      16 ns      80 ns
 ``fabric_rst_n``   ``fabric_clk``                      5 ns       20 ns
 =================  ==================================  =========  ===========
 
-A lane reset can start while ``rx_clk<n>`` is stopped, but the clock must then run for four cycles before the reset
-ends. The FIFO's write side clears its pointer only at ``rx_clk<n>`` edges, so a lane reset that ends before the
-clock has run can show the FIFO's old words to the core again. ``core_rst_n`` must also last until a requester that
-has seen ``reg_ack`` has lowered ``reg_req``. When ``rx_rst_n<n>`` rises between two edges, the first sample that
-lane n can accept is the one whose I is captured at the third rising edge of ``rx_clk<n>`` after the release. After
-a core reset, the first sample that lane n can accept is the one whose I is captured at the second rising edge of
-``rx_clk<n>`` after the second ``core_clk`` edge after the release. A reset may lose samples but never creates one.
+A lane reset can start while ``rx_clk<n>`` is stopped, but the clock must then run for at least eight cycles (16 ns)
+before the reset ends, so that the write side stops and its last words cross and are discarded. ``core_rst_n`` must
+also last until a requester that has seen ``reg_ack`` has lowered ``reg_req``. When ``rx_rst_n<n>`` rises between
+two edges, the first sample that lane n can accept is the one whose I is captured at the third rising edge of
+``rx_clk<n>`` after the release. After a core reset, the first sample that lane n can accept is the one whose I is
+captured at the second rising edge of ``rx_clk<n>`` after the second ``core_clk`` edge after the release. A reset
+may lose samples but never creates one.
 
 Concurrent requests
 ===================
@@ -417,8 +430,8 @@ Concurrent requests
      - The output's lock comparison uses the value held in the cycle between E15 and E16 of its issue.
    * - a CTRL write and a carrier in flight
      - The write waits, with ``reg_ack`` low, until the carrier's last issue has written back at E19. It is
-       applied, and ``reg_ack`` rises, at a later edge at which the carrier does not issue. The wait is at most
-       21 cycles, and the write never meets a write-back.
+       applied, and ``reg_ack`` rises, at a later edge at which the carrier does not issue, the fifth after
+       ``reg_req`` rises at the earliest. The wait is at most 21 cycles, and the write never meets a write-back.
    * - an overflow move and the carrier's slot or phase advance
      - A move never meets an advance, because it is held off from the slot decision until one edge after the
        advance. A move that lands at E0 or at either of the two edges before it makes the slot a bubble.
@@ -438,9 +451,9 @@ Concurrent requests
    * - a register read and a status update
      - The read returns the value held in the cycle before the edge that starts the access.
    * - a register request and ``core_rst_n``
-     - ``reg_ack`` falls at once. An unacknowledged request still high at release is served once, at the fifth
-       edge after a release between two edges. A requester that has seen ``reg_ack`` lowers ``reg_req`` before
-       release, so nothing is served twice.
+     - ``reg_ack`` falls at once. An unacknowledged request still high at release is served once, and is
+       acknowledged at the seventh edge after a release between two edges. A requester that has seen ``reg_ack``
+       lowers ``reg_req`` before release, so nothing is served twice.
    * - ``rx_rst_n<n>`` and lane n's traffic
      - The samples in the lane's capture registers and FIFO, and the even samples waiting in its pair buffers,
        are lost. Words already paired are written. The lane's four carriers' overflow bits are set, and no sample

@@ -49,59 +49,95 @@ at their pins. Setup uncertainty is 3% of each period, hold uncertainty 8 ps. Ti
 Resets
 ======
 
-Each domain has its own active-low reset pin. A reset is asserted asynchronously and released through a two-flop
-synchronizer in its domain, built from ``DFFASRHQNx1`` flops. Every other flop has a synchronous reset or none,
-because ASAP7 has no scan flop with an asynchronous reset. Every clock gate's enable includes its domain's
-synchronized reset, so gated state is cleared during a reset like any other state.
+Each domain has its own active-low reset pin. The core and fabric resets are asserted asynchronously and released
+through a two-flop synchronizer in their domain, built from ``DFFASRHQNx1`` flops. Every other flop has a
+synchronous reset or none, because ASAP7 has no scan flop with an asynchronous reset. Every clock gate's enable
+includes its domain's synchronized reset, so gated state is cleared during a reset like any other state.
+
+A lane reset clears none of the state that it stops: the FIFO pointers, the capture registers and the ring writer's
+lane inputs. It therefore enters two two-flop synchronizers that take both of its edges at clock edges,
+``g_lane[n].u_rx_reset_sync`` on ``rx_clk<n>``, whose output stops the capture stage and the FIFO's write side, and
+``g_lane[n].u_fifo.u_rd_lane_sync`` on ``core_clk``, whose output ``rd_lane_run`` hides the FIFO's words from the
+ring writer and has the read side discard them. Nothing in the block sees the lane reset between clock edges. The
+ring writer's held-sample clock gate and its ``in_valid`` flop sample the lane's pop separately, and a pop that fell
+between two edges could let them disagree and accept the held sample a second time. In the same way the
+feedthrough's data stages, which ``fabric_rst_n`` does not clear, are stopped from a two-flop synchronizer of
+``fabric_rst_n`` (``u_fabric_run_sync``), because an asynchronous stop could clip a pulse of their gated clock.
 
 ================  =====================================================================================================
 Reset             What it clears when asserted alone
 ================  =====================================================================================================
 ``core_rst_n``    All core state: registers to their reset values, ring counters, pair buffers, lane positions,
-                  carrier state, queue and credits. It also clears both sides of every lane FIFO.
-``rx_rst_n<n>``   Lane n's capture and both sides of its FIFO, after which the ring writer clears the lane (see
-                  Overflow and disabled carriers). The capture's pin flops sit behind a clock gate that is off during
-                  the reset, and a valid flag marks the first word after it.
-``fabric_rst_n``  The feedthrough control bits of both stages. A clock gate holds the 512 data flops, which are not
-                  reset, so ``ft_out_data`` keeps its last value.
+                  carrier state, queue and credits. It also clears both pointers and the drop flag of every lane
+                  FIFO.
+``rx_rst_n<n>``   Lane n's capture valid flag and its FIFO's drop flag. The capture and the FIFO's write side stop,
+                  the read side discards the FIFO's words, and the ring writer then clears the lane (see Overflow and
+                  disabled carriers). The capture's pin flops sit behind a clock gate that is off during the reset,
+                  and the valid flag marks the first word after it.
+``fabric_rst_n``  The feedthrough control bits of both stages. The 512 data flops are not reset. Their clock gate
+                  is stopped two ``fabric_clk`` edges after the assertion, so ``ft_out_data`` can change at those
+                  two edges and then keeps its value.
 ================  =====================================================================================================
 
-A reset asserts without a clock wherever it acts. The synchronized resets, the clears of both sides of a lane
-FIFO and the first stages of the pointer synchronizers all fall at once. What is left needs one clean edge of
-every clock that the reset clears. At that edge every synchronous-reset flop takes its value, and every clock
-gate passes it, because its enable includes the reset. The pipeline's valid bits clear at the same edge, so the
-20-stage pipeline needs no time to drain. One more edge is counted, because the first edge may coincide with the
-assertion and be missed. The design therefore needs two cycles of the slowest clock that the reset clears, and the
-minimum length is set at twice that, four cycles.
+The core and fabric resets assert without a clock wherever they act. The synchronized resets, the clears of both
+pointers of every lane FIFO and the first stages of the pointer synchronizers all fall at once. What is left needs
+one clean edge of every clock that the reset clears. At that edge every synchronous-reset flop takes its value,
+and every clock gate passes it, because its enable includes the reset. The pipeline's valid bits clear at the same
+edge, so the 20-stage pipeline needs no time to drain. One more edge is counted, because the first edge may
+coincide with the assertion and be missed. The design therefore needs two cycles of the slowest clock that the
+reset clears, and the minimum length is set at twice that, four cycles.
 
-================  ===============================  ==============  ============  =============
-Reset             Slowest clock that it clears     Four cycles     ``func``      ``shift``
-================  ===============================  ==============  ============  =============
-``core_rst_n``    ``rx_clk<n>``, 2 ns              4 x 2 ns        8 ns          20 ns
-``rx_rst_n<n>``   ``rx_clk<n>``, 2 ns              4 x 2 ns        8 ns          20 ns
-``fabric_rst_n``  ``fabric_clk``, 1.25 ns          4 x 1.25 ns     5 ns          20 ns
-================  ===============================  ==============  ============  =============
+A lane reset must last until the FIFO holds no word from before it, because a word left over would reach the ring
+writer after the lane clear. Each synchronizer shows the reset within three edges of its clock, one that may miss
+the assertion and two for the synchronizer. In ``func`` the core side therefore stops within 2.8 ns, and from then
+the writer sees no word and the FIFO discards one word per ``core_clk`` cycle. The write side stops within three
+``rx_clk<n>`` edges, 6.2 ns at the longest cycle of 2.06 ns, and the last word that it writes reaches the read
+side within three more ``core_clk`` edges, by 9.0 ns. At most 11 words are discarded: the eight that the FIFO can
+hold and up to three written while the write side still ran. One a cycle from 2.8 ns, they are gone by 13.2 ns,
+and the minimum is set at 16 ns, eight ``rx_clk<n>`` cycles. In ``shift`` every clock runs at 5 ns. Both sides
+stop within 15 ns, the last word reaches the read side by 30 ns, and 11 discards from 15 ns end by 70 ns, so the
+minimum is set at 80 ns.
+
+A lane reset may start while ``rx_clk<n>`` is stopped. The write side then stops, and its last words cross, only
+once the clock runs again, so the count above holds from the restart, and the clock must run for at least eight
+cycles (16 ns) before the reset ends.
+
+================  ===============================  =====================  ============  =============
+Reset             Slowest clock that it clears     Basis                  ``func``      ``shift``
+================  ===============================  =====================  ============  =============
+``core_rst_n``    ``rx_clk<n>``, 2 ns              4 x 2 ns               8 ns          20 ns
+``rx_rst_n<n>``   ``rx_clk<n>``, 2 ns              11 discards, above     16 ns         80 ns
+``fabric_rst_n``  ``fabric_clk``, 1.25 ns          4 x 1.25 ns            5 ns          20 ns
+================  ===============================  =====================  ============  =============
 
 ``core_rst_n`` also covers the register requester. A requester that has seen ``reg_ack`` must lower ``reg_req``
 before ``core_rst_n`` is released, so the core reset must also last longer than the requester's response time.
 After the pin is released, the synchronizer releases the domain's logic two edges later. No port accepts a
 transfer while the logic behind it is in reset, and a transfer in the first cycle after that is served normally.
 
-Lane FIFO clear
----------------
+Lane FIFO clear and lane reset
+------------------------------
 
-When either ``rx_rst_n<n>`` or the core reset is asserted, lane n's FIFO clears at once, asynchronously, in both
-clock domains. The write side is cleared by a reset synchronizer in ``rx_clk<n>`` fed from ``rx_rst_n<n>`` AND the
-core domain's synchronized reset, which falls as soon as ``core_rst_n`` does. The read side is cleared by that
-synchronized core reset AND ``rx_rst_n<n>`` synchronized into ``core_clk``. The first stage of each pointer
-synchronizer is held at zero while its own side is cleared. No clear indication has to cross a synchronizer before
-the pointers go to zero, so a side never compares a new pointer with an old one. The clear needs one clean edge
-of each clock inside the reset, and each side restarts two of its own edges after its reset ends.
+When the core reset is asserted, every lane FIFO clears at once, asynchronously, in both clock domains. The write
+side's pointer and drop flag are cleared by a reset synchronizer in ``rx_clk<n>`` fed from the core domain's
+synchronized reset, which falls as soon as ``core_rst_n`` does, and the read side by that synchronized core reset.
+The first stage of each pointer synchronizer is held at zero while its own side is cleared. No clear indication
+has to cross a synchronizer before the pointers go to zero, so a side never compares a new pointer with an old
+one. The clear needs one clean edge of each clock inside the reset, and each side restarts two of its own edges
+after its reset ends.
 
-The read side pulses its clear output once, one ``core_clk`` cycle after a lane reset ends with the core out of
-reset, before the first word of the new run. It does not pulse when both resets are released together, because
-the core reset has cleared the ring writer anyway. A word offered while the FIFO is full is dropped, which never
-happens at the specified rates. Since ECO 1 the drop is reported in the lane's overflow bits (see ECO 1).
+A lane reset clears neither pointer. The write side stops writing from the ``rx_clk<n>`` edge at which its
+synchronizer shows the reset, the second or third edge after the fall, and the capture registers stop with it.
+Words taken before that edge are written as usual, and the drop flag is cleared while the write side is stopped.
+While ``rd_lane_run`` is 0, ``rd_valid`` is 0, so the writer sees nothing, and the FIFO discards its words one per
+``core_clk`` cycle. The read pointer therefore moves only in Gray steps, the write side sees the entries free up
+as after any read, and ``rd_valid`` changes only at ``core_clk`` edges.
+
+The read side pulses its clear output once, one ``core_clk`` cycle after ``rd_lane_run`` shows the end of a lane
+reset with the core out of reset, before the first word of the new run. It does not pulse when both resets are
+released together, because the core reset has cleared the ring writer anyway. A word offered while the FIFO is full
+is dropped, which never happens at the specified rates. Since ECO 1 the drop is reported in the lane's overflow bits
+(see ECO 1).
 
 Memories and ring addressing
 ============================
@@ -132,7 +168,8 @@ Unit                      Clock                         Function
 ``trb_lane_capture`` (4)  ``rx_clk<n>``                 rising and falling registers at the lane pins, joined into a
                                                         33-bit word {frame, I, Q}
 ``trb_lane_fifo`` (4)     ``rx_clk<n>`` to              8-entry flop FIFO with Gray pointers, cleared from both
-                          ``core_clk``                  sides at once
+                          ``core_clk``                  sides at once by a core reset. In a lane reset its writes
+                                                        stop and its read side discards the words.
 ``trb_ring_writer``       ``core_clk``                  lane input registers and word queues, lane positions, pair
                                                         buffers, committed word counts, bank write arbitration,
                                                         overflow moves
@@ -145,7 +182,9 @@ Unit                      Clock                         Function
                                                         filter, lock
 ``trb_out_queue``         ``core_clk``                  32-entry queue, two-entry skid buffer on ``m_axis_tready``,
                                                         credits
-``trb_reg_port``          ``core_clk``                  request synchronizer, registers, status, CTRL write gating
+``trb_reg_port``          ``core_clk``                  request synchronizer, registers, status, CTRL write gating,
+                                                        ``reg_rdata`` loaded at the edge that starts an access and
+                                                        ``reg_ack`` raised two edges later at the earliest
 ``trb_feedthrough``       ``fabric_clk``                two register stages of 272 bits
 ========================  ============================  ============================================================
 
@@ -491,16 +530,22 @@ Every timing exception has its reason beside it in the constraints.
    * - to ``reg_ack`` and ``reg_rdata``
      - both
      - at most 940 ps, clock latency ignored, no hold check
-     - The requester is unclocked and samples ``reg_rdata`` only after it has seen ``reg_ack``.
+     - The requester is unclocked and takes ``reg_rdata`` when it sees ``reg_ack`` rise. ``reg_rdata`` is loaded
+       at least two ``core_clk`` edges before the ack flop rises, so under these bounds every data bit settles at
+       its pin at least two periods less 940 ps before ``reg_ack``, 2 x 941.17 - 940 = 942 ps in ``func`` and
+       10 - 0.94 = 9.06 ns in ``shift``, less the clock skew between its flop and the ack flop (*TRB interface*,
+       Register port).
    * - from ``core_rst_n``, ``rx_rst_n<n>`` and ``fabric_rst_n``
      - both
-     - at most 940 ps, clock latency ignored, no removal check
-     - Each reset is asserted asynchronously and released through a two-flop synchronizer in each domain.
+     - at most 940 ps, clock latency ignored, no removal or hold check
+     - The core and fabric resets are asserted asynchronously and released through two-flop synchronizers.
+       ``rx_rst_n<n>``, and ``fabric_rst_n`` for the feedthrough's data stages, enter two-flop synchronizers at
+       their D pins, which take both edges at clock edges.
    * - from ``rx_clk<n>`` to ``core_clk`` and from ``core_clk`` to ``rx_clk<n>``
      - both
      - at most 940 ps, clock latency ignored, no hold check
-     - The Gray pointers and the clear cross through two-flop synchronizers, and a FIFO word is read only after its
-       pointer has crossed.
+     - The Gray pointers and the core reset's clear cross through two-flop synchronizers, and a FIFO word is read
+       only after its pointer has crossed.
    * - from ``scan_en`` to ``fabric_clk`` registers
      - ``func``, flow only
      - at most 940 ps, clock latency ignored, no hold check
@@ -945,15 +990,15 @@ Run                       What it covers
                           reach every entry
 ``test=pipeline_writes``  RATE, KP and KI writes timed at every cycle of a carrier's pipeline, compared with the
                           model
-``test=lane_reset``       each ``rx_rst_n<n>`` alone mid-traffic, 8 ns long (the minimum) at every phase of the
+``test=lane_reset``       each ``rx_rst_n<n>`` alone mid-traffic, 16 ns long (the minimum) at every phase of the
                           carrier rotation, scored for samples in the wrong ring, the first sample accepted at
                           the third rising edge after the release, and an access in the first cycle after the reset
 ``test=core_reset``       ``core_rst_n`` alone mid-traffic and in each of the four handshake phases, a request held
-                          across the release acknowledged at the fifth edge, and an access in the first cycle after
-                          the reset
-``test=all_resets``       all resets together at their minimum lengths, 8 ns (5 ns for ``fabric_rst_n``), from a
-                          random start state
-                          and at 16 offsets from a lane word
+                          across the release acknowledged at the seventh edge, and an access in the first cycle
+                          after the reset
+``test=all_resets``       all resets together at their minimum lengths, 8 ns for ``core_rst_n``, 16 ns for
+                          ``rx_rst_n<n>`` and 5 ns for ``fabric_rst_n``, from a random start state and at 16
+                          offsets from a lane word
 ``test=overflow``         ring overflow and recovery, with an overflow in each of the 16 wheel positions and each
                           move predicted exactly from the advanced instant, then CTRL writes that wait while a
                           move of their carrier is due, with every lane at full rate and no sample lost. Since
@@ -968,7 +1013,7 @@ Run                       What it covers
                           FIFO with ``core_clk`` stopped, and its clock stops before ``core_clk`` restarts.
                           Accesses timed to the edge read nothing for 1,000 cycles of the stop and the lane's
                           four bits at most 200 cycles after the lane restarts. A second drop is followed by a
-                          lane reset that starts in the stop, with the clock run four cycles before the release.
+                          lane reset that starts in the stop, with the clock run eight cycles before the release.
                           Nothing is read before the release, the lane clear's four bits after it, and no stale
                           report once the lane sends again
 ``test=enable``           carrier enable and disable, no beat of a carrier after its disable is acknowledged where
@@ -986,10 +1031,11 @@ Run                       What it covers
 
 The testbench cannot reach inside the design, so internal properties are concurrent SVA assertions inside the RTL
 modules. They cover the ring and FIFO pointers, one phase advance per issue, every write-back reaching its own
-carrier by E19, and no read and write of one SRAM row at one edge. The port properties, the four-phase handshake
-and AXI4-Stream, are SVA in the testbench. Assertions inside the units report a fault where and when it happens,
-while the comparison with the model may see it much later or not at all (*Assertion-based verification*, section
-The idea).
+carrier by E19, and no read and write of one SRAM row at one edge. The port properties, the four-phase handshake and
+AXI4-Stream, are SVA in the testbench. The testbench also checks in every run that ``reg_rdata`` holds the access's
+value at the edge before ``reg_ack`` rises. Assertions inside the units report a fault where and when it happens,
+while the comparison with the model may see it much later or not at all (*Assertion-based verification*, section The
+idea).
 
 The project's own checks cover what the testbench and the sign-off command do not.
 
@@ -997,8 +1043,10 @@ The project's own checks cover what the testbench and the sign-off command do no
 Check                   Command                      What it covers
 ======================  ===========================  ========================================================
 lane FIFO clear proof   ``make formal``              ``tests/formal/lane_fifo.sby``, with synchronizers that
-                                                     may resolve late. Neither side reads an entry written
-                                                     before a clear, and entries are read in order. It is
+                                                     may resolve late and a lane reset whose assertion each
+                                                     sampling element sees at its own edge. Neither side
+                                                     reads an entry written before a clear, and entries are
+                                                     read in order. It is
                                                      proved with abc pdr in 7 min 20 s, and it fails on a copy
                                                      whose write side the core reset does not clear and on a
                                                      reset with no clock edge inside.
