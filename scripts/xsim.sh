@@ -18,7 +18,7 @@ while [ $# -gt 0 ]; do
       echo "usage: $0 [--rtl DIR | --netlist NETLIST.v] [--out DIR] [+reset_ns=N]"
       echo "  the RTL (default rtl/) runs with the project's clock gate and SRAM models, a netlist with the"
       echo "  ASAP7 cell models under \$FLOW_HOME; +reset_ns is how long every reset is held with every clock"
-      echo "  running (default 8 ns)"
+      echo "  running (default 16 ns, the longest minimum in func)"
       echo "XSIM FAIL (bad arguments)"
       exit 2
       ;;

@@ -222,7 +222,7 @@ module trb_xsim_tb;
   initial begin
 
     // Hold the core reset with core_clk stopped, from an unknown state
-    if (!$value$plusargs("reset_ns=%f", reset_ns)) reset_ns = 8.0;
+    if (!$value$plusargs("reset_ns=%f", reset_ns)) reset_ns = 16.0;
     core_clk = 1'b0;
     reg_req = 1'b0;
     scan_en = 1'b0;
