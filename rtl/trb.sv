@@ -78,8 +78,8 @@ module trb #(
     .rst_n(fabric_sync_rst_n)
   );
 
-  // Stop the feedthrough's data stages from a level that changes only at fabric_clk edges, because the
-  // reset does not clear them
+  // Stop and restart the feedthrough's stages from a level that changes only at fabric_clk edges, because
+  // the reset does not clear the data stages
   trb_sync2 u_fabric_run_sync (
     .clk(fabric_clk),
     .rst_n(1'b1),

@@ -17,7 +17,8 @@ module trb_feedthrough (
   logic [15:0]  west_ctrl;
   logic [15:0]  east_ctrl;
 
-  // Hold the data stages while the fabric is in reset, when ft_out_ctrl is 0 and the data is unused
+  // Hold the data stages while the fabric is in reset, when ft_out_ctrl is 0 and the data is unused.
+  // Data and control stop and restart from the one synchronized level, so that they restart together.
   trb_clock_gate u_data_gate (
     .clk(clk),
     .enable(run),
@@ -33,7 +34,7 @@ module trb_feedthrough (
 
   // Move control bits, cleared in reset
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!run) begin
       west_ctrl <= '0;
       east_ctrl <= '0;
     end else begin

@@ -82,13 +82,13 @@ scheme = "synchroniser"
 from = ["fabric_rst_n"]
 to = ["u_fabric_run_sync.meta"]
 modes = ["func"]
-reason = "the fabric reset does not clear the feedthrough's data stages, so their clock gate is stopped from a two-flop synchronizer that changes only at fabric_clk edges"
+reason = "the fabric reset does not clear the feedthrough's data stages, so they and the control stages are stopped and restarted together from one two-flop synchronizer that changes only at fabric_clk edges"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "fabric_rst_n"]
 modes = ["func"]
-reason = "the core and fabric resets are asserted asynchronously and released through a two-flop synchronizer in their domain; their assertion reaches only state that they clear, and data registers that are written again before anything reads them"
+reason = "the core and fabric resets are asserted asynchronously and released through a two-flop synchronizer in their domain; the core reset's assertion reaches only state that it clears and data registers that are written again before anything reads them, and the fabric reset's only the mask that holds ft_out_ctrl at 0"
 
 [[crossing]]
 scheme = "reset"
