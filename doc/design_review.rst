@@ -206,7 +206,7 @@ missing.
      - medium
      - The plan derives the bound per head word written, at most five of them, about 100 cycles and 130 after
        an earlier shift, against the stated 200.
-     - The drop latency probe (``eco/tests/drop_latency_probe.sh``) measures the largest latency over the
+     - The drop latency probe (``tests/probes/drop_latency_probe.sh``) measures the largest latency over the
        overflow run's drops. Since release 1.2.1, ``make formal`` proves the 200-cycle bound on the FIFO, its
        synchronizers and the writer's drop path, with the writer's queue and moves cut and a head wait of at
        most 18 cycles assumed from this count. The count itself is not proved. Partly covered.

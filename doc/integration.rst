@@ -30,7 +30,7 @@ and area recovery of release 1.2, and release 1.2's layout is not its hand-off. 
   ``rx_clk<n>`` is stopped must see eight cycles of ``rx_clk<n>`` before it ends (see Resets).
 * Feedthrough. While ``fabric_rst_n`` is low, ``ft_out_data`` can still change at the first two rising edges of
   ``fabric_clk`` after the fall, and then holds its value until the reset ends. ``ft_out_ctrl`` is 0 at once, as
-  before.
+  before, and control and data restart at the same edge after the release.
 
 Release 1.2
 ===========
@@ -40,11 +40,11 @@ pins, pin order and clock tree are those of release 1.1, and every release 1.1 c
 the hold buffers and scan repeaters that the recovery removed. Cells changed threshold flavour, size and drive in
 place, and new hold buffers and scan repeaters fill gaps. Some gates use the kit's drives below x1 (xp5). A top whose
 flow bars them for its own placement still reads them in this block's netlist and Liberty-based timing. A top built for release 1.1 places and connects release 1.2
-unchanged. Take its views from ``build/recovery/handoff/``, which ``make signoff`` writes from the recovered layout.
+unchanged. Its views were ``build/recovery/handoff/``, which ``make signoff`` writes at commit 851887a from the
+recovered layout.
 
-The scan chains keep their flops, clocks, ports and lengths, but their order changed. Take the order from
-``build/recovery/scan_chains.json`` for any pattern set, since one written for release 1.1's order shifts wrong
-bits into release 1.2.
+The scan chains keep their flops, clocks, ports and lengths, but their order changed, so a pattern set written for
+release 1.1's order shifts wrong bits into release 1.2.
 
 The table gives the figures that a top sees, from the recovered layout's sign-off run and clock report of the
 recovery's fourth run (*Release 1.2* and *Power and area recovery* in the run records).
@@ -77,8 +77,8 @@ Release 1.1
 
 Release 1.1 is release 1.0 with ECO 1, made on release 1.0's routed layout. Its outline, pins, pin order,
 placement of every release 1.0 cell and clock tree are those of release 1.0, so a top built for release 1.0 places
-and connects release 1.1 unchanged. Take its views from ``build/eco1/handoff/``, which ``make signoff`` writes from
-the ECO layout.
+and connects release 1.1 unchanged. Its views were ``build/eco1/handoff/``, which ``make signoff`` writes at commit
+851887a from the ECO layout.
 
 The one functional change is in the status. Since ECO 1, a sample that a lane FIFO drops sets the overflow bit of
 each of the lane's four carriers, in ``STATUS[c]`` bit 1 and ``OVERFLOW_ALL``, within 200 ``core_clk`` cycles,

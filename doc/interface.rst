@@ -144,7 +144,9 @@ that skew. You can latch ``reg_rdata`` when you see ``reg_ack`` rise.
 asserted, even while ``core_clk`` is stopped. A request that is still high when the reset ends is served once, as a
 new request. When ``core_rst_n`` rises between two edges, such a request is acknowledged at the seventh ``core_clk``
 edge after the release: two edges for the reset synchronizer, two for the request synchronizer, one that starts the
-access and two before the acknowledge. A requester that has seen ``reg_ack`` must lower ``reg_req`` before
+access and two before the acknowledge. A request that rises after the release is acknowledged at the later of the
+fifth edge after ``reg_req`` rises and the seventh edge after the release. A requester that has seen ``reg_ack``
+must lower ``reg_req`` before
 ``core_rst_n`` is released. Every write is idempotent, so a request served again after a reset does no harm.
 
 Register map

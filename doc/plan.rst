@@ -52,7 +52,9 @@ Resets
 Each domain has its own active-low reset pin. The core and fabric resets are asserted asynchronously and released
 through a two-flop synchronizer in their domain, built from ``DFFASRHQNx1`` flops. Every other flop has a
 synchronous reset or none, because ASAP7 has no scan flop with an asynchronous reset. Every clock gate's enable
-includes its domain's synchronized reset, so gated state is cleared during a reset like any other state.
+includes its domain's synchronized reset, so gated state is cleared during a reset like any other state. The two
+exceptions are the lane capture gate and the feedthrough's data gate, which are off during a reset, because the
+registers behind them are not reset.
 
 A lane reset clears none of the state that it stops: the FIFO pointers, the capture registers and the ring writer's
 lane inputs. It therefore enters two two-flop synchronizers that take both of its edges at clock edges,
@@ -62,7 +64,9 @@ ring writer and has the read side discard them. Nothing in the block sees the la
 ring writer's held-sample clock gate and its ``in_valid`` flop sample the lane's pop separately, and a pop that fell
 between two edges could let them disagree and accept the held sample a second time. In the same way the
 feedthrough's data stages, which ``fabric_rst_n`` does not clear, are stopped from a two-flop synchronizer of
-``fabric_rst_n`` (``u_fabric_run_sync``), because an asynchronous stop could clip a pulse of their gated clock.
+``fabric_rst_n`` (``u_fabric_run_sync``), because an asynchronous stop could clip a pulse of their gated clock. The
+control stages are cleared from the same synchronizer, so that data and control restart at the same edge. The
+fabric reset synchronizer only holds ``ft_out_ctrl`` at 0 from the moment of the assertion.
 
 ================  =====================================================================================================
 Reset             What it clears when asserted alone
@@ -74,9 +78,10 @@ Reset             What it clears when asserted alone
                   the read side discards the FIFO's words, and the ring writer then clears the lane (see Overflow and
                   disabled carriers). The capture's pin flops sit behind a clock gate that is off during the reset,
                   and the valid flag marks the first word after it.
-``fabric_rst_n``  The feedthrough control bits of both stages. The 512 data flops are not reset. Their clock gate
-                  is stopped two ``fabric_clk`` edges after the assertion, so ``ft_out_data`` can change at those
-                  two edges and then keeps its value.
+``fabric_rst_n``  The feedthrough control bits of both stages, two ``fabric_clk`` edges after the assertion, while
+                  ``ft_out_ctrl`` is held at 0 at once. The 512 data flops are not reset. Their clock gate is
+                  stopped at the same edge, so ``ft_out_data`` can change at those two edges and then keeps its
+                  value.
 ================  =====================================================================================================
 
 The core and fabric resets assert without a clock wherever they act. The synchronized resets, the clears of both
@@ -89,13 +94,14 @@ reset clears, and the minimum length is set at twice that, four cycles.
 
 A lane reset must last until the FIFO holds no word from before it, because a word left over would reach the ring
 writer after the lane clear. Each synchronizer shows the reset within three edges of its clock, one that may miss
-the assertion and two for the synchronizer. In ``func`` the core side therefore stops within 2.8 ns, and from then
+the assertion and two for the synchronizer. In ``func`` the core side therefore stops within 2.82 ns, and from then
 the writer sees no word and the FIFO discards one word per ``core_clk`` cycle. The write side stops within three
-``rx_clk<n>`` edges, 6.2 ns at the longest cycle of 2.06 ns, and the last word that it writes reaches the read
-side within three more ``core_clk`` edges, by 9.0 ns. At most 11 words are discarded: the eight that the FIFO can
-hold and up to three written while the write side still ran. One a cycle from 2.8 ns, they are gone by 13.2 ns,
+``rx_clk<n>`` edges, 6.18 ns at the longest cycle of 2.06 ns, and the last word that it writes reaches the read
+side within the 0.94 ns bound of the crossing and three more ``core_clk`` edges, by 9.94 ns. At most 11 words are
+discarded: the eight that the FIFO can hold and up to three written while the write side still ran. One a cycle
+from 2.82 ns, they are gone by 13.18 ns,
 and the minimum is set at 16 ns, eight ``rx_clk<n>`` cycles. In ``shift`` every clock runs at 5 ns. Both sides
-stop within 15 ns, the last word reaches the read side by 30 ns, and 11 discards from 15 ns end by 70 ns, so the
+stop within 15 ns, the last word reaches the read side by 31 ns, and 11 discards from 15 ns end by 70 ns, so the
 minimum is set at 80 ns.
 
 A lane reset may start while ``rx_clk<n>`` is stopped. The write side then stops, and its last words cross, only
@@ -708,6 +714,10 @@ Release 1.0 drops a sample offered to a full lane FIFO without any status. With 
 overflow bits stay 0. Since ECO 1, every such drop sets the overflow bits of all four carriers of the lane, as a
 lane clear does. *TRB interface* gives the behavior at the ports, in Lane FIFO drops.
 
+From release 1.3 the drop report is part of the RTL, and the flow builds it from ``rtl/``. ECO 1's patches and
+stages (``eco/``) built release 1.1 on release 1.0's routed database, and they run at commit 851887a. Logic and
+layout change below describes that ECO.
+
 Design
 ------
 
@@ -840,7 +850,8 @@ Power and area recovery
 =======================
 
 Release 1.1 meets every target, and its cells still carry the cost of closure. The recovery takes power and area
-back from release 1.1's routed layout without changing the function, and gives release 1.2. The RTL, the bench,
+back from release 1.1's routed layout without changing the function, and gives release 1.2. Its stages
+(``eco/recovery.mk``) run at commit 851887a. Release 1.3 is a new run of the flow and does not include them. The RTL, the bench,
 the model, the cases and the ECO 1 patches are those of release 1.1, and the recovered netlist is judged against
 the same design and resynthesized netlist as ECO 1.
 
@@ -1075,20 +1086,20 @@ clock report            ``make clock-report``        ``flow/scripts/clock_report
 hand-off read-back      ``make handoff``             every view read back as a chip reads it, with the
                                                      layout's worst slacks and port slacks matched to 0.1 ps,
                                                      and the lane skew report at SS and FF, which must pass
-drop latency probe      ``eco/tests/``               ECO 1: the patched bench's overflow run with a probe
-                        ``drop_latency_probe.sh``    bound in beside it, which may read inside the design.
+drop latency probe      ``tests/probes/``            the bench's overflow run with a probe bound in beside
+                        ``drop_latency_probe.sh``    it, which may read inside the design.
                                                      It times every lane FIFO drop to its report in
                                                      ``core_clk`` edges against the 200-cycle bound, a
                                                      report that waits across a stop of the lane clock from
                                                      the restart, and fails on a drop that is never reported.
-silent drop on the      ``eco/tests/``               ECO 1: the patched overflow run on release 1.0's RTL,
-release RTL             ``release_rtl_drop.sh``      which must fail as a silent drop. It fails itself when
-                                                     given the patched RTL, whose run passes.
+silent drop on the      ``eco/tests/``               ECO 1, at commit 851887a: the patched overflow run on
+release RTL             ``release_rtl_drop.sh``      release 1.0's RTL, which must fail as a silent drop. It
+                                                     fails itself when given the patched RTL.
 ======================  ===========================  ========================================================
 
 ``make ci`` runs the sign-off command's lock, design, bench, coverage and mutants checks beside the flow through
 placement, the placement gate, the floorplan check and ``signoff run --early``. Coverage has been in it since the
-RTL freeze. Since ECO 1 it also runs the same function checks in ``signoff/trb_eco1.toml`` on the patched copy.
+RTL freeze.
 
 The first draw of mutants is caught 30 of 30 over all modules and 17 of 20 in control logic, within the limits.
 None of the three survivors changes what the ports show under this specification.
