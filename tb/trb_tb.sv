@@ -890,9 +890,20 @@ module trb_tb;
 
   bit register_busy = 0;
   int request_outputs [CARRIERS];
-  int ack_outputs [CARRIERS];
-  int ack_sent [CARRIERS];
+  int access_outputs [CARRIERS];
+  int access_sent [CARRIERS];
   real handshake_max_ns = 3.0;
+
+  // Keep the counts seen mid-cycle after each of the last two core_clk edges
+  int outputs_seen [2][CARRIERS];
+  int sent_seen [2][CARRIERS];
+
+  always @(negedge core_clk) begin
+    outputs_seen[1] = outputs_seen[0];
+    sent_seen[1] = sent_seen[0];
+    outputs_seen[0] = output_count;
+    sent_seen[0] = sent;
+  end
 
   task automatic register_access(input bit write, input logic [6:0] address, input logic [31:0] data,
                                  output logic [31:0] read_data);
@@ -906,8 +917,16 @@ module trb_tb;
     if (write && address >= ADDR_CTRL && address < ADDR_CTRL + 16 && data[0]) silent_carriers[address[3:0]] = 0;
     reg_req = 1'b1;
     wait (reg_ack === 1'b1);
-    ack_outputs = output_count;
-    ack_sent = sent;
+
+    // Take the counts at the edge that carried out the access. A CTRL write is applied at the edge that raises
+    // reg_ack, every other access two edges before it, at the third edge after the request.
+    if (write && address >= ADDR_CTRL && address < ADDR_CTRL + 16) begin
+      access_outputs = output_count;
+      access_sent = sent;
+    end else begin
+      access_outputs = outputs_seen[1];
+      access_sent = sent_seen[1];
+    end
 
     // Expect no beat of a disabled carrier once its write is acknowledged, because the write waits for the
     // last write-back of every issue in flight, and their beats leave before it while TREADY stays high
@@ -947,7 +966,7 @@ module trb_tb;
     for (int carrier = 0; carrier < CARRIERS; carrier++) begin
       if (check_mode[carrier] != CHECK_FILE || !carriers[carrier]) continue;
       low = request_outputs[carrier] - 2;
-      high = ack_outputs[carrier] + 2;
+      high = access_outputs[carrier] + 2;
       allowed[0] = 0;
       allowed[1] = 0;
       for (int index = low; index <= high; index++) begin
@@ -962,7 +981,7 @@ module trb_tb;
       end
       if (!allowed[lock_bits[carrier]]) begin
         fail($sformatf("%s: carrier %0d lock bit %0d after outputs %0d..%0d, model says %0d", where, carrier,
-                       lock_bits[carrier], request_outputs[carrier], ack_outputs[carrier], !lock_bits[carrier]));
+                       lock_bits[carrier], request_outputs[carrier], access_outputs[carrier], !lock_bits[carrier]));
       end
     end
   endfunction
@@ -1482,7 +1501,7 @@ module trb_tb;
         pending_write[carrier] = 1;
         register_write((field == FIELD_RATE ? ADDR_RATE : field == FIELD_KP ? ADDR_KP : ADDR_KI) + 7'(carrier),
                        32'(value));
-        pending_last[carrier] = segment_count[carrier] - output_count[carrier] + ack_outputs[carrier] + 4;
+        pending_last[carrier] = segment_count[carrier] - output_count[carrier] + access_outputs[carrier] + 4;
         case (field)
           FIELD_RATE: rate_now[carrier] = value;
           FIELD_KP: kp_now[carrier] = value;
@@ -1560,9 +1579,9 @@ module trb_tb;
   endtask
 
   // Reset the core alone while a register access is in a given phase
-  // Acknowledge a request held across a core reset two edges for the reset synchronizer, two for the request
-  // synchronizer and one for the acknowledge after the release
-  localparam int RELEASE_ACK_EDGES = 5;
+  // Acknowledge a request held across a core reset at the seventh edge after the release: two for the reset
+  // synchronizer, two for the request synchronizer, one for the access and two before the acknowledge
+  localparam int RELEASE_ACK_EDGES = 7;
 
   task automatic core_reset_once(int phase);
     int at_assert [CARRIERS];
@@ -1732,7 +1751,7 @@ module trb_tb;
     pending_last[carrier] = -1;
     pending_write[carrier] = 1;
     register_write(ADDR_RATE + 7'(carrier), 32'(value));
-    pending_last[carrier] = segment_count[carrier] - output_count[carrier] + ack_outputs[carrier] + 4;
+    pending_last[carrier] = segment_count[carrier] - output_count[carrier] + access_outputs[carrier] + 4;
     rate_now[carrier] = value;
   endtask
 
@@ -1840,7 +1859,7 @@ module trb_tb;
     requested = $realtime;
     wait (reg_ack === 1'b1);
     acknowledged = $realtime;
-    ack_sent = sent;
+    access_sent = sent;
     #(core_period + 0.3);
     reg_req = 1'b0;
     wait (reg_ack === 1'b0);
@@ -2102,7 +2121,7 @@ module trb_tb;
 
     // Expect no overflow bit while every enabled carrier is in range
     register_write(ADDR_OVERFLOW_ALL, 32'hFFFF);
-    after = lane_count(DROP_LANE, ack_sent);
+    after = lane_count(DROP_LANE, access_sent);
     #(200.0);
     register_expect(ADDR_OVERFLOW_ALL, 32'h0, "every enabled carrier in range, before any drop");
     foreach (DROP_WATCHED[k]) start_count_check(DROP_WATCHED[k]);
@@ -2129,7 +2148,7 @@ module trb_tb;
         end else begin
           register_write(ADDR_OVERFLOW_ALL, {16'h0, WATCHED_MASK});
         end
-        after = lane_count(DROP_LANE, ack_sent);
+        after = lane_count(DROP_LANE, access_sent);
       end
       stop_core_for_drop_lane();
       restart_core();
@@ -2230,8 +2249,10 @@ module trb_tb;
   end
 
   // Read a register in an access that starts at a given core_clk edge. A request raised mid-cycle is seen
-  // through the synchronizer at the second edge and starts the access at the third.
+  // through the synchronizer at the second edge and starts the access at the third, and reg_ack rises at the
+  // fifth.
   localparam int REQUEST_EDGES = 3;
+  localparam int ACK_EDGES = 5;
 
   task automatic read_at_edge(logic [6:0] address, longint start, output logic [31:0] data);
     while (register_busy) @(register_busy);
@@ -2247,7 +2268,10 @@ module trb_tb;
     reg_req = 1'b1;
     wait (reg_ack === 1'b1);
     #(0.01);
-    if (core_edges != start) fail($sformatf("read started at core_clk edge %0d, expected %0d", core_edges, start));
+    if (core_edges != start + ACK_EDGES - REQUEST_EDGES) begin
+      fail($sformatf("read acknowledged at core_clk edge %0d, expected %0d, two edges after the access at %0d", core_edges,
+                     start + ACK_EDGES - REQUEST_EDGES, start));
+    end
     data = reg_rdata;
     #(core_period);
     reg_req = 1'b0;
@@ -2513,7 +2537,7 @@ module trb_tb;
     register_write(ADDR_CTRL + 7'(carrier), 32'h1);
 
     // Count the word in progress, because the writer may check the distance when its first half arrives
-    search_words_high[carrier] = (ack_sent[carrier] + 1) / 2;
+    search_words_high[carrier] = (access_sent[carrier] + 1) / 2;
   endtask
 
   // Enable a carrier with its request raised at a set time
@@ -2523,7 +2547,7 @@ module trb_tb;
     open_enable_search(carrier);
     silent_carriers[carrier] = 0;
     timed_ctrl_write(carrier, request_time, requested, acknowledged);
-    search_words_high[carrier] = (ack_sent[carrier] + 1) / 2;
+    search_words_high[carrier] = (access_sent[carrier] + 1) / 2;
   endtask
 
   // Hold TREADY low until every output credit is spent, then disable the last carrier, so that no issue follows
