@@ -894,11 +894,146 @@ module trb_tb;
   int access_sent [CARRIERS];
   real handshake_max_ns = 3.0;
 
+  // Register port monitor
+
+  // A request raised mid-cycle is seen through the synchronizer at the second core_clk edge and starts the
+  // access at the third, and reg_ack rises at the fifth. A request held across a core reset is acknowledged at
+  // the seventh edge after the release: two for the reset synchronizer, two for the request synchronizer, one
+  // for the access and two before the acknowledge.
+  localparam int REQUEST_EDGES = 3;
+  localparam int ACK_EDGES = 5;
+  localparam int RELEASE_ACK_EDGES = 7;
+  localparam real EDGE_CLEARANCE_NS = 0.005;
+
+  // Values of the registers that only writes and the core reset change
+  bit value_known [128];
+  logic [31:0] known_value [128];
+
+  function automatic void reset_known_values();
+    for (int address = 0; address < 128; address++) begin
+      value_known[address] = address < ADDR_STATUS || address > ADDR_OVERFLOW_ALL;
+      known_value[address] = address < 16 ? 32'h20000 : 32'h0;
+    end
+    known_value[ADDR_LOCK_THRESHOLD] = 32'h400;
+    known_value[ADDR_ID] = ID_VALUE;
+  endfunction
+
+  function automatic logic [31:0] writable_bits(int address);
+    if (address < 16) return 32'h3FFFF;
+    if (address < 48) return 32'hFFFF;
+    if (address < 64) return 32'h1;
+    if (address == ADDR_LOCK_THRESHOLD) return 32'hFFFF;
+    return 32'h0;
+  endfunction
+
+  function automatic bit clear_of_core_edges();
+    real offset;
+    offset = $realtime - last_core_rise;
+    return offset > EDGE_CLEARANCE_NS && offset < core_period - EDGE_CLEARANCE_NS;
+  endfunction
+
+  // Count the edges to reg_ack from the request, or from the release for a request held across a core reset.
+  // A request raised before the reset synchronizer lets go, two edges after the release, counts as held. Leave
+  // a request untimed when it or the release comes too close to an edge to tell which edge saw it.
+  bit request_timed = 0;
+  longint request_edge = 0;
+  int request_ack_edges = ACK_EDGES;
+  bit release_timed = 0;
+  longint release_edge = 0;
+
+  // Note the last access's value, since only an access with another value can show a stale reg_rdata
+  logic [31:0] rdata_before;
+
+  always @(posedge reg_req) begin
+    rdata_before = reg_rdata;
+    if (core_rst_n === 1'b1 && core_edges - release_edge < 2) begin
+      request_edge = release_edge;
+      request_ack_edges = RELEASE_ACK_EDGES;
+      request_timed = release_timed && clear_of_core_edges();
+    end else begin
+      request_edge = core_edges;
+      request_ack_edges = ACK_EDGES;
+      request_timed = core_rst_n === 1'b1 && clear_of_core_edges();
+    end
+  end
+
+  always @(negedge core_rst_n) begin
+    request_timed = 0;
+    reset_known_values();
+  end
+
+  always @(posedge core_rst_n) begin
+    release_edge = core_edges;
+    release_timed = clear_of_core_edges();
+    if (reg_req === 1'b1) begin
+      request_edge = release_edge;
+      request_ack_edges = RELEASE_ACK_EDGES;
+      request_timed = release_timed;
+    end
+  end
+
+  // Check every access when reg_ack is first seen high. reg_rdata must already hold the access's value at the
+  // edge before, that is mid-cycle before that edge: the value read, or for a write the value before it. The
+  // bench knows that value for every register but STATUS, LOCK_ALL and OVERFLOW_ALL, and takes the value
+  // returned with reg_ack for those.
+  int rdata_checked = 0;
+  int rdata_changed = 0;
+  int ack_edges_checked = 0;
+  logic ack_seen = 1'b0;
+  logic [31:0] rdata_seen [2];
+
   // Keep the counts seen mid-cycle after each of the last two core_clk edges
   int outputs_seen [2][CARRIERS];
   int sent_seen [2][CARRIERS];
 
   always @(negedge core_clk) begin
+    logic [31:0] expected;
+    string access;
+    string value;
+    string origin;
+    bit ctrl_write;
+    int edges;
+    if (port_checks && core_rst_n === 1'b1 && reg_ack === 1'b1 && ack_seen !== 1'b1) begin
+      if (reg_we) begin
+        access = $sformatf("write of register %02h", reg_addr);
+        value = "the value before the write";
+      end else begin
+        access = $sformatf("read of register %02h", reg_addr);
+        value = "the value read";
+      end
+      expected = reg_we && value_known[reg_addr] ? known_value[reg_addr] : reg_rdata;
+      if (rdata_seen[1] !== expected) begin
+        fail($sformatf("%s: reg_rdata %h at the core_clk edge before reg_ack rose, expected %h, %s", access,
+                       rdata_seen[1], expected, value));
+      end
+      if (reg_rdata !== expected) begin
+        fail($sformatf("%s: reg_rdata %h with reg_ack, expected %h, the value before the write", access, reg_rdata,
+                       expected));
+      end
+      rdata_checked++;
+      if (expected !== rdata_before) rdata_changed++;
+
+      // Expect a CTRL write at its carrier's first idle edge from the fifth on, every other access at the fifth
+      if (request_timed) begin
+        ctrl_write = reg_we && reg_addr >= ADDR_CTRL && reg_addr < ADDR_CTRL + 16;
+        edges = int'(core_edges - request_edge);
+        origin = "request";
+        if (request_ack_edges == RELEASE_ACK_EDGES) origin = "core reset release";
+        if (ctrl_write && edges < request_ack_edges) begin
+          fail($sformatf("%s: reg_ack rose at core_clk edge %0d after the %s, expected edge %0d or later", access,
+                         edges, origin, request_ack_edges));
+        end
+        if (!ctrl_write && edges != request_ack_edges) begin
+          fail($sformatf("%s: reg_ack rose at core_clk edge %0d after the %s, expected edge %0d", access, edges,
+                         origin, request_ack_edges));
+        end
+        ack_edges_checked++;
+      end
+      if (reg_we && writable_bits(reg_addr) != 0) known_value[reg_addr] = reg_wdata & writable_bits(reg_addr);
+    end
+    ack_seen = reg_ack;
+    rdata_seen[1] = rdata_seen[0];
+    rdata_seen[0] = reg_rdata;
     outputs_seen[1] = outputs_seen[0];
     sent_seen[1] = sent_seen[0];
     outputs_seen[0] = output_count;
@@ -1579,10 +1714,6 @@ module trb_tb;
   endtask
 
   // Reset the core alone while a register access is in a given phase
-  // Acknowledge a request held across a core reset at the seventh edge after the release: two for the reset
-  // synchronizer, two for the request synchronizer, one for the access and two before the acknowledge
-  localparam int RELEASE_ACK_EDGES = 7;
-
   task automatic core_reset_once(int phase);
     int at_assert [CARRIERS];
     int edges;
@@ -2248,11 +2379,7 @@ module trb_tb;
     quiet_lane_edges++;
   end
 
-  // Read a register in an access that starts at a given core_clk edge. A request raised mid-cycle is seen
-  // through the synchronizer at the second edge and starts the access at the third, and reg_ack rises at the
-  // fifth.
-  localparam int REQUEST_EDGES = 3;
-  localparam int ACK_EDGES = 5;
+  // Read a register in an access that starts at a given core_clk edge
 
   task automatic read_at_edge(logic [6:0] address, longint start, output logic [31:0] data);
     while (register_busy) @(register_busy);
@@ -2744,6 +2871,7 @@ module trb_tb;
       fabric_rst_n = 1'b0;
       #(FABRIC_RESET_NS);
       fabric_rst_n = 1'b1;
+      register_expect(ADDR_ID, ID_VALUE, "ID across fabric resets");
       progress($sformatf("fabric reset %0d", i));
     end
     #(100.0);
@@ -2781,6 +2909,7 @@ module trb_tb;
     if (farrow_order != 2 && farrow_order != 3) fail("farrow_order must be 2 or 3");
 
     // Quiet ports and reset state
+    reset_known_values();
     core_rst_n = 1'b0;
     fabric_rst_n = 1'b0;
     m_axis_tready = 1'b1;
@@ -2868,6 +2997,10 @@ module trb_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (ft_checked < 100) fail("feedthrough checker did not run");
+    progress($sformatf("%0d register accesses with reg_rdata settled an edge before reg_ack, %0d with a value other than the last, %0d timed in edges",
+                       rdata_checked, rdata_changed, ack_edges_checked));
+    if (rdata_checked == 0) fail("no register access was checked for reg_rdata ahead of reg_ack");
+    if (ack_edges_checked == 0) fail("no register access was timed in core_clk edges");
     progress($sformatf("%0d outputs checked, %0d feedthrough cycles checked", total_outputs, ft_checked));
 
     // Pass only if no check failed, since a failure in this time step has not stopped the run yet
