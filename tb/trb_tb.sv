@@ -161,6 +161,9 @@ module trb_tb;
 
   // Clocks
 
+  // Count a port change as clear of a clock edge only from this distance on
+  localparam real EDGE_CLEARANCE_NS = 0.005;
+
   bit core_clock_on = 1;
   real core_clock_shift = 0.0;
   bit clocks_started = 0;
@@ -368,17 +371,36 @@ module trb_tb;
 
   // Feedthrough driver and checker
 
+  // After fabric_rst_n falls, ft_out_data can change at the first two rising edges of fabric_clk and then holds.
+  // After it rises, ft_out_data can change from the third edge, and both outputs follow from the fourth.
+  localparam int FT_FALL_EDGES = 2;
+  localparam int FT_DATA_FREE_EDGE = 3;
+  localparam int FT_FOLLOW_EDGES = 4;
+
   bit ft_traffic = 1;
   logic [271:0] ft_history [4];
+  realtime last_fabric_rise = 0.0;
+  longint ft_fall_edge = -1;
   longint ft_release_edge = -1;
   bit ft_checking = 0;
   int ft_checked = 0;
+
+  // Holds of ft_out_data through a fabric reset
+  bit ft_window = 0;
+  bit ft_window_timed = 0;
+  int ft_release_slack = 0;
+  logic [255:0] ft_held_data;
+  int ft_window_cycles = 0;
+  int ft_window_changes = 0;
+  int ft_holds = 0;
+  int ft_hold_cycles = 0;
 
   always @(posedge fabric_clk) begin
     ft_history[3] <= ft_history[2];
     ft_history[2] <= ft_history[1];
     ft_history[1] <= {ft_in_ctrl, ft_in_data};
     fabric_edges <= fabric_edges + 1;
+    last_fabric_rise = $realtime;
   end
 
   always @(posedge fabric_clk) begin
@@ -389,37 +411,92 @@ module trb_tb;
     end
   end
 
-  // Compare the outputs two edges behind the inputs
+  function automatic bit clear_of_fabric_edges();
+    real offset;
+    offset = $realtime - last_fabric_rise;
+    return offset > EDGE_CLEARANCE_NS && offset < fabric_period - EDGE_CLEARANCE_NS;
+  endfunction
+
+  // Compare the outputs two edges behind the inputs, and expect ft_out_data held through a fabric reset. Check
+  // just after the falling edge, so that a reset edge at the same instant is seen first.
   always @(negedge fabric_clk) begin
     logic [271:0] expected;
-    logic settling;
+    longint after_fall;
+    longint after_release;
+    #(0.01);
     expected = ft_history[2];
-    if (ft_checking && fabric_edges > 4) begin
-      // Skip the data while a fabric reset holds the stages, since no port takes a transfer in reset
-      settling = !fabric_rst_n || (ft_release_edge >= 0 && fabric_edges <= ft_release_edge + 4);
-      if (!settling && ft_out_data !== expected[255:0]) begin
-        fail($sformatf("feedthrough data %h, expected %h (fabric_rst_n %0d, %0d edges after release, one edge %0d, three edges %0d)",
-                       ft_out_data[31:0], expected[31:0], fabric_rst_n, fabric_edges - ft_release_edge,
-                       ft_out_data === ft_history[1][255:0], ft_out_data === ft_history[3][255:0]));
-      end
-      if (!fabric_rst_n) begin
-        if (ft_out_ctrl !== 16'h0) fail($sformatf("ft_out_ctrl %h during fabric reset", ft_out_ctrl));
-      end else if (ft_release_edge >= 0 && fabric_edges <= ft_release_edge + 4) begin
-        if (ft_out_ctrl !== 16'h0 && ft_out_ctrl !== expected[271:256]) begin
-          fail($sformatf("ft_out_ctrl %h after fabric reset, expected 0 or %h", ft_out_ctrl, expected[271:256]));
+    after_fall = fabric_edges - ft_fall_edge;
+    after_release = fabric_rst_n ? fabric_edges - ft_release_edge : -1;
+    if (ft_window && fabric_rst_n && after_release >= FT_FOLLOW_EDGES + ft_release_slack) begin
+
+      // Close the reset's window, expecting a hold seen against inputs that changed
+      ft_window = 0;
+      if (ft_checking && ft_window_timed) begin
+        if (ft_window_cycles == 0 || ft_window_changes == 0) begin
+          fail($sformatf("fabric reset gave %0d cycles of held ft_out_data, %0d of them with other input data, so no hold was tested",
+                         ft_window_cycles, ft_window_changes));
         end
-      end else if (ft_out_ctrl !== expected[271:256]) begin
-        fail($sformatf("feedthrough control %h, expected %h", ft_out_ctrl, expected[271:256]));
+        ft_holds++;
+        ft_hold_cycles += ft_window_cycles;
+      end
+    end
+    if (ft_checking && fabric_edges > 4) begin
+      if (!ft_window) begin
+        if (ft_out_data !== expected[255:0]) begin
+          fail($sformatf("feedthrough data %h, expected %h (%0d edges after release, one edge %0d, three edges %0d)",
+                         ft_out_data[31:0], expected[31:0], fabric_edges - ft_release_edge,
+                         ft_out_data === ft_history[1][255:0], ft_out_data === ft_history[3][255:0]));
+        end
+        if (ft_out_ctrl !== expected[271:256]) begin
+          fail($sformatf("feedthrough control %h, expected %h", ft_out_ctrl, expected[271:256]));
+        end
+      end else begin
+        if (ft_out_ctrl !== 16'h0 && !fabric_rst_n) fail($sformatf("ft_out_ctrl %h during fabric reset", ft_out_ctrl));
+        if (ft_out_ctrl !== 16'h0 && fabric_rst_n && after_release < FT_FOLLOW_EDGES) begin
+          fail($sformatf("ft_out_ctrl %h at rising edge %0d of fabric_clk after the fabric reset, expected 0 before edge %0d",
+                         ft_out_ctrl, after_release, FT_FOLLOW_EDGES));
+        end
+        if (ft_out_ctrl !== 16'h0 && ft_out_ctrl !== expected[271:256] && fabric_rst_n && after_release >= FT_FOLLOW_EDGES) begin
+          fail($sformatf("ft_out_ctrl %h at rising edge %0d of fabric_clk after a release at a rising edge, expected 0 or %h",
+                         ft_out_ctrl, after_release, expected[271:256]));
+        end
+
+        // Take the data as it stands after the fall's first two edges, then expect it held
+        if (after_fall <= FT_FALL_EDGES) begin
+          ft_held_data = ft_out_data;
+        end else if (ft_window_timed && (!fabric_rst_n || after_release < FT_DATA_FREE_EDGE)) begin
+          if (ft_out_data !== ft_held_data) begin
+            fail($sformatf("ft_out_data changed to %h from %h at rising edge %0d of fabric_clk after fabric_rst_n fell%s, expected it held",
+                           ft_out_data[31:0], ft_held_data[31:0], after_fall,
+                           fabric_rst_n ? $sformatf(" and %0d after it rose", after_release) : ""));
+          end
+          ft_window_cycles++;
+          if (expected[255:0] !== ft_held_data) ft_window_changes++;
+        end
       end
       ft_checked++;
     end
   end
 
-  always @(posedge fabric_rst_n) ft_release_edge = fabric_edges;
-
+  // Open a window at the fall, timed only when neither the fall nor the release is close to a rising edge
   always @(negedge fabric_rst_n) begin
+    ft_fall_edge = fabric_edges;
+    ft_window = 1;
+    ft_window_timed = clear_of_fabric_edges();
+    ft_window_cycles = 0;
+    ft_window_changes = 0;
     #(0.01);
     if (ft_checking && ft_out_ctrl !== 16'h0) fail("ft_out_ctrl not cleared at once by fabric_rst_n");
+  end
+
+  // Allow a release at a rising edge to be seen at that edge or the next
+  always @(posedge fabric_rst_n) begin
+    ft_release_edge = fabric_edges;
+    ft_release_slack = 0;
+    if (!clear_of_fabric_edges()) begin
+      ft_window_timed = 0;
+      ft_release_slack = 1;
+    end
   end
 
   // Port assertions, sampled mid-cycle away from the edges that move the ports
@@ -903,7 +980,6 @@ module trb_tb;
   localparam int REQUEST_EDGES = 3;
   localparam int ACK_EDGES = 5;
   localparam int RELEASE_ACK_EDGES = 7;
-  localparam real EDGE_CLEARANCE_NS = 0.005;
 
   // Values of the registers that only writes and the core reset change
   bit value_known [128];
@@ -2863,20 +2939,48 @@ module trb_tb;
     register_expect(ADDR_OVERFLOW_ALL, 32'h0, "no overflow with offset lane clocks");
   endtask
 
+  // Reset the fabric while the inputs change every cycle, with the fall swept over the fabric_clk period. The
+  // first resets last the minimum, the others longer with the release at a random phase. Every reset edge is
+  // kept clear of both clock edges, so that the edges after it can be counted.
+  localparam int FABRIC_PHASES = 8;
+  localparam int FABRIC_RESETS = 16;
+  localparam real FABRIC_MARGIN_NS = 0.03;
+
+  task automatic fabric_phase_delay(int phase);
+    real step;
+    step = fabric_period / FABRIC_PHASES;
+    @(posedge fabric_clk);
+    #(phase * step + random_real(FABRIC_MARGIN_NS, step - FABRIC_MARGIN_NS));
+  endtask
+
   task automatic run_feedthrough();
-    for (int i = 0; i < 8; i++) begin
+    realtime fallen;
+    real fall_phase;
+    real held;
+    int holds;
+    holds = ft_holds;
+    for (int i = 0; i < FABRIC_RESETS; i++) begin
       #(random_real(80.0, 200.0));
-      @(posedge fabric_clk);
-      #(random_real(0.0, 1.2));
+      fabric_phase_delay(i % FABRIC_PHASES);
+      fallen = $realtime;
+      fall_phase = $realtime - last_fabric_rise;
       fabric_rst_n = 1'b0;
-      #(FABRIC_RESET_NS);
+      if (i < FABRIC_PHASES) begin
+        #(FABRIC_RESET_NS);
+      end else begin
+        #(random_real(FABRIC_RESET_NS, 4.0 * FABRIC_RESET_NS));
+        fabric_phase_delay(random_range(0, FABRIC_PHASES - 1));
+      end
       fabric_rst_n = 1'b1;
+      held = $realtime - fallen;
       register_expect(ADDR_ID, ID_VALUE, "ID across fabric resets");
-      progress($sformatf("fabric reset %0d", i));
+      progress($sformatf("fabric reset %0d, %0.2f ns long, falling %0.2f ns after a rising edge", i, held, fall_phase));
     end
     #(100.0);
     if (ft_checked < 500) fail("feedthrough checker saw too few cycles");
-    progress($sformatf("%0d feedthrough cycles checked", ft_checked));
+    if (ft_holds - holds != FABRIC_RESETS) fail($sformatf("%0d of %0d fabric resets had their hold checked", ft_holds - holds, FABRIC_RESETS));
+    progress($sformatf("%0d feedthrough cycles checked, ft_out_data held through %0d fabric resets over %0d cycles",
+                       ft_checked, ft_holds, ft_hold_cycles));
   endtask
 
   // Main
