@@ -161,6 +161,9 @@ module trb_tb;
 
   // Clocks
 
+  // Count a port change as clear of a clock edge only from this distance on
+  localparam real EDGE_CLEARANCE_NS = 0.005;
+
   bit core_clock_on = 1;
   real core_clock_shift = 0.0;
   bit clocks_started = 0;
@@ -368,17 +371,36 @@ module trb_tb;
 
   // Feedthrough driver and checker
 
+  // After fabric_rst_n falls, ft_out_data can change at the first two rising edges of fabric_clk and then holds.
+  // After it rises, ft_out_data can change from the third edge, and both outputs follow from the fourth.
+  localparam int FT_FALL_EDGES = 2;
+  localparam int FT_DATA_FREE_EDGE = 3;
+  localparam int FT_FOLLOW_EDGES = 4;
+
   bit ft_traffic = 1;
   logic [271:0] ft_history [4];
+  realtime last_fabric_rise = 0.0;
+  longint ft_fall_edge = -1;
   longint ft_release_edge = -1;
   bit ft_checking = 0;
   int ft_checked = 0;
+
+  // Holds of ft_out_data through a fabric reset
+  bit ft_window = 0;
+  bit ft_window_timed = 0;
+  int ft_release_slack = 0;
+  logic [255:0] ft_held_data;
+  int ft_window_cycles = 0;
+  int ft_window_changes = 0;
+  int ft_holds = 0;
+  int ft_hold_cycles = 0;
 
   always @(posedge fabric_clk) begin
     ft_history[3] <= ft_history[2];
     ft_history[2] <= ft_history[1];
     ft_history[1] <= {ft_in_ctrl, ft_in_data};
     fabric_edges <= fabric_edges + 1;
+    last_fabric_rise = $realtime;
   end
 
   always @(posedge fabric_clk) begin
@@ -389,37 +411,92 @@ module trb_tb;
     end
   end
 
-  // Compare the outputs two edges behind the inputs
+  function automatic bit clear_of_fabric_edges();
+    real offset;
+    offset = $realtime - last_fabric_rise;
+    return offset > EDGE_CLEARANCE_NS && offset < fabric_period - EDGE_CLEARANCE_NS;
+  endfunction
+
+  // Compare the outputs two edges behind the inputs, and expect ft_out_data held through a fabric reset. Check
+  // just after the falling edge, so that a reset edge at the same instant is seen first.
   always @(negedge fabric_clk) begin
     logic [271:0] expected;
-    logic settling;
+    longint after_fall;
+    longint after_release;
+    #(0.01);
     expected = ft_history[2];
-    if (ft_checking && fabric_edges > 4) begin
-      // Skip the data while a fabric reset holds the stages, since no port takes a transfer in reset
-      settling = !fabric_rst_n || (ft_release_edge >= 0 && fabric_edges <= ft_release_edge + 4);
-      if (!settling && ft_out_data !== expected[255:0]) begin
-        fail($sformatf("feedthrough data %h, expected %h (fabric_rst_n %0d, %0d edges after release, one edge %0d, three edges %0d)",
-                       ft_out_data[31:0], expected[31:0], fabric_rst_n, fabric_edges - ft_release_edge,
-                       ft_out_data === ft_history[1][255:0], ft_out_data === ft_history[3][255:0]));
-      end
-      if (!fabric_rst_n) begin
-        if (ft_out_ctrl !== 16'h0) fail($sformatf("ft_out_ctrl %h during fabric reset", ft_out_ctrl));
-      end else if (ft_release_edge >= 0 && fabric_edges <= ft_release_edge + 4) begin
-        if (ft_out_ctrl !== 16'h0 && ft_out_ctrl !== expected[271:256]) begin
-          fail($sformatf("ft_out_ctrl %h after fabric reset, expected 0 or %h", ft_out_ctrl, expected[271:256]));
+    after_fall = fabric_edges - ft_fall_edge;
+    after_release = fabric_rst_n ? fabric_edges - ft_release_edge : -1;
+    if (ft_window && fabric_rst_n && after_release >= FT_FOLLOW_EDGES + ft_release_slack) begin
+
+      // Close the reset's window, expecting a hold seen against inputs that changed
+      ft_window = 0;
+      if (ft_checking && ft_window_timed) begin
+        if (ft_window_cycles == 0 || ft_window_changes == 0) begin
+          fail($sformatf("fabric reset gave %0d cycles of held ft_out_data, %0d of them with other input data, so no hold was tested",
+                         ft_window_cycles, ft_window_changes));
         end
-      end else if (ft_out_ctrl !== expected[271:256]) begin
-        fail($sformatf("feedthrough control %h, expected %h", ft_out_ctrl, expected[271:256]));
+        ft_holds++;
+        ft_hold_cycles += ft_window_cycles;
+      end
+    end
+    if (ft_checking && fabric_edges > 4) begin
+      if (!ft_window) begin
+        if (ft_out_data !== expected[255:0]) begin
+          fail($sformatf("feedthrough data %h, expected %h (%0d edges after release, one edge %0d, three edges %0d)",
+                         ft_out_data[31:0], expected[31:0], fabric_edges - ft_release_edge,
+                         ft_out_data === ft_history[1][255:0], ft_out_data === ft_history[3][255:0]));
+        end
+        if (ft_out_ctrl !== expected[271:256]) begin
+          fail($sformatf("feedthrough control %h, expected %h", ft_out_ctrl, expected[271:256]));
+        end
+      end else begin
+        if (ft_out_ctrl !== 16'h0 && !fabric_rst_n) fail($sformatf("ft_out_ctrl %h during fabric reset", ft_out_ctrl));
+        if (ft_out_ctrl !== 16'h0 && fabric_rst_n && after_release < FT_FOLLOW_EDGES) begin
+          fail($sformatf("ft_out_ctrl %h at rising edge %0d of fabric_clk after the fabric reset, expected 0 before edge %0d",
+                         ft_out_ctrl, after_release, FT_FOLLOW_EDGES));
+        end
+        if (ft_out_ctrl !== 16'h0 && ft_out_ctrl !== expected[271:256] && fabric_rst_n && after_release >= FT_FOLLOW_EDGES) begin
+          fail($sformatf("ft_out_ctrl %h at rising edge %0d of fabric_clk after a release at a rising edge, expected 0 or %h",
+                         ft_out_ctrl, after_release, expected[271:256]));
+        end
+
+        // Take the data as it stands after the fall's first two edges, then expect it held
+        if (after_fall <= FT_FALL_EDGES) begin
+          ft_held_data = ft_out_data;
+        end else if (ft_window_timed && (!fabric_rst_n || after_release < FT_DATA_FREE_EDGE)) begin
+          if (ft_out_data !== ft_held_data) begin
+            fail($sformatf("ft_out_data changed to %h from %h at rising edge %0d of fabric_clk after fabric_rst_n fell%s, expected it held",
+                           ft_out_data[31:0], ft_held_data[31:0], after_fall,
+                           fabric_rst_n ? $sformatf(" and %0d after it rose", after_release) : ""));
+          end
+          ft_window_cycles++;
+          if (expected[255:0] !== ft_held_data) ft_window_changes++;
+        end
       end
       ft_checked++;
     end
   end
 
-  always @(posedge fabric_rst_n) ft_release_edge = fabric_edges;
-
+  // Open a window at the fall, timed only when neither the fall nor the release is close to a rising edge
   always @(negedge fabric_rst_n) begin
+    ft_fall_edge = fabric_edges;
+    ft_window = 1;
+    ft_window_timed = clear_of_fabric_edges();
+    ft_window_cycles = 0;
+    ft_window_changes = 0;
     #(0.01);
     if (ft_checking && ft_out_ctrl !== 16'h0) fail("ft_out_ctrl not cleared at once by fabric_rst_n");
+  end
+
+  // Allow a release at a rising edge to be seen at that edge or the next
+  always @(posedge fabric_rst_n) begin
+    ft_release_edge = fabric_edges;
+    ft_release_slack = 0;
+    if (!clear_of_fabric_edges()) begin
+      ft_window_timed = 0;
+      ft_release_slack = 1;
+    end
   end
 
   // Port assertions, sampled mid-cycle away from the edges that move the ports
@@ -890,9 +967,154 @@ module trb_tb;
 
   bit register_busy = 0;
   int request_outputs [CARRIERS];
-  int ack_outputs [CARRIERS];
-  int ack_sent [CARRIERS];
+  int access_outputs [CARRIERS];
+  int access_sent [CARRIERS];
   real handshake_max_ns = 3.0;
+
+  // Register port monitor
+
+  // A request raised mid-cycle is seen through the synchronizer at the second core_clk edge and starts the
+  // access at the third, and reg_ack rises at the fifth. A request held across a core reset is acknowledged at
+  // the seventh edge after the release: two for the reset synchronizer, two for the request synchronizer, one
+  // for the access and two before the acknowledge.
+  localparam int REQUEST_EDGES = 3;
+  localparam int ACK_EDGES = 5;
+  localparam int RELEASE_ACK_EDGES = 7;
+
+  // Values of the registers that only writes and the core reset change
+  bit value_known [128];
+  logic [31:0] known_value [128];
+
+  function automatic void reset_known_values();
+    for (int address = 0; address < 128; address++) begin
+      value_known[address] = address < ADDR_STATUS || address > ADDR_OVERFLOW_ALL;
+      known_value[address] = address < 16 ? 32'h20000 : 32'h0;
+    end
+    known_value[ADDR_LOCK_THRESHOLD] = 32'h400;
+    known_value[ADDR_ID] = ID_VALUE;
+  endfunction
+
+  function automatic logic [31:0] writable_bits(int address);
+    if (address < 16) return 32'h3FFFF;
+    if (address < 48) return 32'hFFFF;
+    if (address < 64) return 32'h1;
+    if (address == ADDR_LOCK_THRESHOLD) return 32'hFFFF;
+    return 32'h0;
+  endfunction
+
+  function automatic bit clear_of_core_edges();
+    real offset;
+    offset = $realtime - last_core_rise;
+    return offset > EDGE_CLEARANCE_NS && offset < core_period - EDGE_CLEARANCE_NS;
+  endfunction
+
+  // Count the edges to reg_ack from the request, or from the release for a request held across a core reset.
+  // A request raised before the reset synchronizer lets go, two edges after the release, counts as held. Leave
+  // a request untimed when it or the release comes too close to an edge to tell which edge saw it.
+  bit request_timed = 0;
+  longint request_edge = 0;
+  int request_ack_edges = ACK_EDGES;
+  bit release_timed = 0;
+  longint release_edge = 0;
+
+  // Note the last access's value, since only an access with another value can show a stale reg_rdata
+  logic [31:0] rdata_before;
+
+  always @(posedge reg_req) begin
+    rdata_before = reg_rdata;
+    if (core_rst_n === 1'b1 && core_edges - release_edge < 2) begin
+      request_edge = release_edge;
+      request_ack_edges = RELEASE_ACK_EDGES;
+      request_timed = release_timed && clear_of_core_edges();
+    end else begin
+      request_edge = core_edges;
+      request_ack_edges = ACK_EDGES;
+      request_timed = core_rst_n === 1'b1 && clear_of_core_edges();
+    end
+  end
+
+  always @(negedge core_rst_n) begin
+    request_timed = 0;
+    reset_known_values();
+  end
+
+  always @(posedge core_rst_n) begin
+    release_edge = core_edges;
+    release_timed = clear_of_core_edges();
+    if (reg_req === 1'b1) begin
+      request_edge = release_edge;
+      request_ack_edges = RELEASE_ACK_EDGES;
+      request_timed = release_timed;
+    end
+  end
+
+  // Check every access when reg_ack is first seen high. reg_rdata must already hold the access's value at the
+  // edge before, that is mid-cycle before that edge: the value read, or for a write the value before it. The
+  // bench knows that value for every register but STATUS, LOCK_ALL and OVERFLOW_ALL, and takes the value
+  // returned with reg_ack for those.
+  int rdata_checked = 0;
+  int rdata_changed = 0;
+  int ack_edges_checked = 0;
+  logic ack_seen = 1'b0;
+  logic [31:0] rdata_seen [2];
+
+  // Keep the counts seen mid-cycle after each of the last two core_clk edges
+  int outputs_seen [2][CARRIERS];
+  int sent_seen [2][CARRIERS];
+
+  always @(negedge core_clk) begin
+    logic [31:0] expected;
+    string access;
+    string value;
+    string origin;
+    bit ctrl_write;
+    int edges;
+    if (port_checks && core_rst_n === 1'b1 && reg_ack === 1'b1 && ack_seen !== 1'b1) begin
+      if (reg_we) begin
+        access = $sformatf("write of register %02h", reg_addr);
+        value = "the value before the write";
+      end else begin
+        access = $sformatf("read of register %02h", reg_addr);
+        value = "the value read";
+      end
+      expected = reg_we && value_known[reg_addr] ? known_value[reg_addr] : reg_rdata;
+      if (rdata_seen[1] !== expected) begin
+        fail($sformatf("%s: reg_rdata %h at the core_clk edge before reg_ack rose, expected %h, %s", access,
+                       rdata_seen[1], expected, value));
+      end
+      if (reg_rdata !== expected) begin
+        fail($sformatf("%s: reg_rdata %h with reg_ack, expected %h, the value before the write", access, reg_rdata,
+                       expected));
+      end
+      rdata_checked++;
+      if (expected !== rdata_before) rdata_changed++;
+
+      // Expect a CTRL write at its carrier's first idle edge from the fifth on, every other access at the fifth
+      if (request_timed) begin
+        ctrl_write = reg_we && reg_addr >= ADDR_CTRL && reg_addr < ADDR_CTRL + 16;
+        edges = int'(core_edges - request_edge);
+        origin = "request";
+        if (request_ack_edges == RELEASE_ACK_EDGES) origin = "core reset release";
+        if (ctrl_write && edges < request_ack_edges) begin
+          fail($sformatf("%s: reg_ack rose at core_clk edge %0d after the %s, expected edge %0d or later", access,
+                         edges, origin, request_ack_edges));
+        end
+        if (!ctrl_write && edges != request_ack_edges) begin
+          fail($sformatf("%s: reg_ack rose at core_clk edge %0d after the %s, expected edge %0d", access, edges,
+                         origin, request_ack_edges));
+        end
+        ack_edges_checked++;
+      end
+      if (reg_we && writable_bits(reg_addr) != 0) known_value[reg_addr] = reg_wdata & writable_bits(reg_addr);
+    end
+    ack_seen = reg_ack;
+    rdata_seen[1] = rdata_seen[0];
+    rdata_seen[0] = reg_rdata;
+    outputs_seen[1] = outputs_seen[0];
+    sent_seen[1] = sent_seen[0];
+    outputs_seen[0] = output_count;
+    sent_seen[0] = sent;
+  end
 
   task automatic register_access(input bit write, input logic [6:0] address, input logic [31:0] data,
                                  output logic [31:0] read_data);
@@ -906,8 +1128,16 @@ module trb_tb;
     if (write && address >= ADDR_CTRL && address < ADDR_CTRL + 16 && data[0]) silent_carriers[address[3:0]] = 0;
     reg_req = 1'b1;
     wait (reg_ack === 1'b1);
-    ack_outputs = output_count;
-    ack_sent = sent;
+
+    // Take the counts at the edge that carried out the access. A CTRL write is applied at the edge that raises
+    // reg_ack, every other access two edges before it, at the third edge after the request.
+    if (write && address >= ADDR_CTRL && address < ADDR_CTRL + 16) begin
+      access_outputs = output_count;
+      access_sent = sent;
+    end else begin
+      access_outputs = outputs_seen[1];
+      access_sent = sent_seen[1];
+    end
 
     // Expect no beat of a disabled carrier once its write is acknowledged, because the write waits for the
     // last write-back of every issue in flight, and their beats leave before it while TREADY stays high
@@ -947,7 +1177,7 @@ module trb_tb;
     for (int carrier = 0; carrier < CARRIERS; carrier++) begin
       if (check_mode[carrier] != CHECK_FILE || !carriers[carrier]) continue;
       low = request_outputs[carrier] - 2;
-      high = ack_outputs[carrier] + 2;
+      high = access_outputs[carrier] + 2;
       allowed[0] = 0;
       allowed[1] = 0;
       for (int index = low; index <= high; index++) begin
@@ -962,7 +1192,7 @@ module trb_tb;
       end
       if (!allowed[lock_bits[carrier]]) begin
         fail($sformatf("%s: carrier %0d lock bit %0d after outputs %0d..%0d, model says %0d", where, carrier,
-                       lock_bits[carrier], request_outputs[carrier], ack_outputs[carrier], !lock_bits[carrier]));
+                       lock_bits[carrier], request_outputs[carrier], access_outputs[carrier], !lock_bits[carrier]));
       end
     end
   endfunction
@@ -1482,7 +1712,7 @@ module trb_tb;
         pending_write[carrier] = 1;
         register_write((field == FIELD_RATE ? ADDR_RATE : field == FIELD_KP ? ADDR_KP : ADDR_KI) + 7'(carrier),
                        32'(value));
-        pending_last[carrier] = segment_count[carrier] - output_count[carrier] + ack_outputs[carrier] + 4;
+        pending_last[carrier] = segment_count[carrier] - output_count[carrier] + access_outputs[carrier] + 4;
         case (field)
           FIELD_RATE: rate_now[carrier] = value;
           FIELD_KP: kp_now[carrier] = value;
@@ -1560,10 +1790,6 @@ module trb_tb;
   endtask
 
   // Reset the core alone while a register access is in a given phase
-  // Acknowledge a request held across a core reset two edges for the reset synchronizer, two for the request
-  // synchronizer and one for the acknowledge after the release
-  localparam int RELEASE_ACK_EDGES = 5;
-
   task automatic core_reset_once(int phase);
     int at_assert [CARRIERS];
     int edges;
@@ -1732,7 +1958,7 @@ module trb_tb;
     pending_last[carrier] = -1;
     pending_write[carrier] = 1;
     register_write(ADDR_RATE + 7'(carrier), 32'(value));
-    pending_last[carrier] = segment_count[carrier] - output_count[carrier] + ack_outputs[carrier] + 4;
+    pending_last[carrier] = segment_count[carrier] - output_count[carrier] + access_outputs[carrier] + 4;
     rate_now[carrier] = value;
   endtask
 
@@ -1840,7 +2066,7 @@ module trb_tb;
     requested = $realtime;
     wait (reg_ack === 1'b1);
     acknowledged = $realtime;
-    ack_sent = sent;
+    access_sent = sent;
     #(core_period + 0.3);
     reg_req = 1'b0;
     wait (reg_ack === 1'b0);
@@ -2102,7 +2328,7 @@ module trb_tb;
 
     // Expect no overflow bit while every enabled carrier is in range
     register_write(ADDR_OVERFLOW_ALL, 32'hFFFF);
-    after = lane_count(DROP_LANE, ack_sent);
+    after = lane_count(DROP_LANE, access_sent);
     #(200.0);
     register_expect(ADDR_OVERFLOW_ALL, 32'h0, "every enabled carrier in range, before any drop");
     foreach (DROP_WATCHED[k]) start_count_check(DROP_WATCHED[k]);
@@ -2129,7 +2355,7 @@ module trb_tb;
         end else begin
           register_write(ADDR_OVERFLOW_ALL, {16'h0, WATCHED_MASK});
         end
-        after = lane_count(DROP_LANE, ack_sent);
+        after = lane_count(DROP_LANE, access_sent);
       end
       stop_core_for_drop_lane();
       restart_core();
@@ -2229,9 +2455,7 @@ module trb_tb;
     quiet_lane_edges++;
   end
 
-  // Read a register in an access that starts at a given core_clk edge. A request raised mid-cycle is seen
-  // through the synchronizer at the second edge and starts the access at the third.
-  localparam int REQUEST_EDGES = 3;
+  // Read a register in an access that starts at a given core_clk edge
 
   task automatic read_at_edge(logic [6:0] address, longint start, output logic [31:0] data);
     while (register_busy) @(register_busy);
@@ -2247,7 +2471,10 @@ module trb_tb;
     reg_req = 1'b1;
     wait (reg_ack === 1'b1);
     #(0.01);
-    if (core_edges != start) fail($sformatf("read started at core_clk edge %0d, expected %0d", core_edges, start));
+    if (core_edges != start + ACK_EDGES - REQUEST_EDGES) begin
+      fail($sformatf("read acknowledged at core_clk edge %0d, expected %0d, two edges after the access at %0d", core_edges,
+                     start + ACK_EDGES - REQUEST_EDGES, start));
+    end
     data = reg_rdata;
     #(core_period);
     reg_req = 1'b0;
@@ -2513,7 +2740,7 @@ module trb_tb;
     register_write(ADDR_CTRL + 7'(carrier), 32'h1);
 
     // Count the word in progress, because the writer may check the distance when its first half arrives
-    search_words_high[carrier] = (ack_sent[carrier] + 1) / 2;
+    search_words_high[carrier] = (access_sent[carrier] + 1) / 2;
   endtask
 
   // Enable a carrier with its request raised at a set time
@@ -2523,7 +2750,7 @@ module trb_tb;
     open_enable_search(carrier);
     silent_carriers[carrier] = 0;
     timed_ctrl_write(carrier, request_time, requested, acknowledged);
-    search_words_high[carrier] = (ack_sent[carrier] + 1) / 2;
+    search_words_high[carrier] = (access_sent[carrier] + 1) / 2;
   endtask
 
   // Hold TREADY low until every output credit is spent, then disable the last carrier, so that no issue follows
@@ -2712,19 +2939,48 @@ module trb_tb;
     register_expect(ADDR_OVERFLOW_ALL, 32'h0, "no overflow with offset lane clocks");
   endtask
 
+  // Reset the fabric while the inputs change every cycle, with the fall swept over the fabric_clk period. The
+  // first resets last the minimum, the others longer with the release at a random phase. Every reset edge is
+  // kept clear of both clock edges, so that the edges after it can be counted.
+  localparam int FABRIC_PHASES = 8;
+  localparam int FABRIC_RESETS = 16;
+  localparam real FABRIC_MARGIN_NS = 0.03;
+
+  task automatic fabric_phase_delay(int phase);
+    real step;
+    step = fabric_period / FABRIC_PHASES;
+    @(posedge fabric_clk);
+    #(phase * step + random_real(FABRIC_MARGIN_NS, step - FABRIC_MARGIN_NS));
+  endtask
+
   task automatic run_feedthrough();
-    for (int i = 0; i < 8; i++) begin
+    realtime fallen;
+    real fall_phase;
+    real held;
+    int holds;
+    holds = ft_holds;
+    for (int i = 0; i < FABRIC_RESETS; i++) begin
       #(random_real(80.0, 200.0));
-      @(posedge fabric_clk);
-      #(random_real(0.0, 1.2));
+      fabric_phase_delay(i % FABRIC_PHASES);
+      fallen = $realtime;
+      fall_phase = $realtime - last_fabric_rise;
       fabric_rst_n = 1'b0;
-      #(FABRIC_RESET_NS);
+      if (i < FABRIC_PHASES) begin
+        #(FABRIC_RESET_NS);
+      end else begin
+        #(random_real(FABRIC_RESET_NS, 4.0 * FABRIC_RESET_NS));
+        fabric_phase_delay(random_range(0, FABRIC_PHASES - 1));
+      end
       fabric_rst_n = 1'b1;
-      progress($sformatf("fabric reset %0d", i));
+      held = $realtime - fallen;
+      register_expect(ADDR_ID, ID_VALUE, "ID across fabric resets");
+      progress($sformatf("fabric reset %0d, %0.2f ns long, falling %0.2f ns after a rising edge", i, held, fall_phase));
     end
     #(100.0);
     if (ft_checked < 500) fail("feedthrough checker saw too few cycles");
-    progress($sformatf("%0d feedthrough cycles checked", ft_checked));
+    if (ft_holds - holds != FABRIC_RESETS) fail($sformatf("%0d of %0d fabric resets had their hold checked", ft_holds - holds, FABRIC_RESETS));
+    progress($sformatf("%0d feedthrough cycles checked, ft_out_data held through %0d fabric resets over %0d cycles",
+                       ft_checked, ft_holds, ft_hold_cycles));
   endtask
 
   // Main
@@ -2757,6 +3013,7 @@ module trb_tb;
     if (farrow_order != 2 && farrow_order != 3) fail("farrow_order must be 2 or 3");
 
     // Quiet ports and reset state
+    reset_known_values();
     core_rst_n = 1'b0;
     fabric_rst_n = 1'b0;
     m_axis_tready = 1'b1;
@@ -2844,6 +3101,10 @@ module trb_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (ft_checked < 100) fail("feedthrough checker did not run");
+    progress($sformatf("%0d register accesses with reg_rdata settled an edge before reg_ack, %0d with a value other than the last, %0d timed in edges",
+                       rdata_checked, rdata_changed, ack_edges_checked));
+    if (rdata_checked == 0) fail("no register access was checked for reg_rdata ahead of reg_ack");
+    if (ack_edges_checked == 0) fail("no register access was timed in core_clk edges");
     progress($sformatf("%0d outputs checked, %0d feedthrough cycles checked", total_outputs, ft_checked));
 
     // Pass only if no check failed, since a failure in this time step has not stopped the run yet
