@@ -64,6 +64,12 @@ modes = ["func"]
 reason = "each lane FIFO's Gray-coded pointers cross through two-flop synchronizers"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_fifo.rd_bin[3]", "g_lane[*].u_fifo.wr_bin[3]"]
+modes = ["func"]
+reason = "bit 3 of a Gray pointer equals bit 3 of its binary count, and synthesis merges the two registers under either name, so the Gray bit can leave from the binary register"
+
+[[crossing]]
 scheme = "qualified"
 from = ["g_lane[*].u_fifo.g_entry[*].word"]
 to = ["u_core.u_writer.g_in_gate[*].held"]

@@ -79,6 +79,14 @@ set branch_load 40.0
 set branch_span 120.0
 set leaf_span 40.0
 
+# Where an upper branch's centroid falls in the bank row, its driver moves
+# to the row's edge, and a group of eight with sinks in the channels and
+# below the row reached 103 ps of slew at its far end after routing, 43 um
+# from a BUFx16f. Such a group of more than two is split until every sink
+# lies within branch_radius microns of its driver. Groups of one or two are
+# kept, so that the levels still close.
+set branch_radius 35.0
+
 # Give each group of the trunk a chain of arm buffers, one for each further
 # reach microns that it lies from the trunk, as the feedthrough's columns
 # do, and the same count for every group so that they stay balanced. The
@@ -191,12 +199,13 @@ proc group_load {nodes} {
 
 # Cut nodes at the load's median along their wider spread until every group
 # is within limit and spans at most span microns
-proc split_load {nodes limit {span 1e9}} {
+proc split_load {nodes limit {span 1e9} {radius 1e9}} {
     set xs [lmap node $nodes {lindex $node 0}]
     set ys [lmap node $nodes {lindex $node 1}]
     set x_spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set y_spread [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $nodes] == 1 || ([group_load $nodes] <= $limit && $x_spread + $y_spread <= $span)} {
+    if {[llength $nodes] == 1 || ([group_load $nodes] <= $limit && $x_spread + $y_spread <= $span
+            && [driver_reach $nodes] <= $radius)} {
         return [list $nodes]
     }
     set sorted [lsort -real -index [expr {$x_spread >= $y_spread ? 0 : 1}] $nodes]
@@ -208,8 +217,23 @@ proc split_load {nodes limit {span 1e9}} {
         if {$sum >= $total / 2} break
         incr cut
     }
-    return [concat [split_load [lrange $sorted 0 [expr {$cut - 1}]] $limit $span] \
-        [split_load [lrange $sorted $cut end] $limit $span]]
+    return [concat [split_load [lrange $sorted 0 [expr {$cut - 1}]] $limit $span $radius] \
+        [split_load [lrange $sorted $cut end] $limit $span $radius]]
+}
+
+# Return the longest distance from a group's driver point to its sinks, in
+# microns, where the bank row moves the driver off the group's centroid
+proc driver_reach {nodes} {
+    lassign [driver_point $nodes] x y
+    lassign [centroid $nodes] cx cy
+    if {[llength $nodes] <= 2 || abs($cx - $x) + abs($cy - $y) < 0.01} {
+        return 0.0
+    }
+    set reach 0.0
+    foreach node $nodes {
+        set reach [expr {max($reach, abs([lindex $node 0] - $x) + abs([lindex $node 1] - $y))}]
+    }
+    return $reach
 }
 
 # Centre an instance on a point in microns, inside the core
@@ -326,7 +350,7 @@ proc build_leaves {clock} {
 
 # Build one clock's tree above its legalized leaves
 proc build_upper {clock} {
-    global block db first_branch_load branch_load branch_span leaf_span root_distance reach strong_buffer tree_leaves tree_counts
+    global block db first_branch_load branch_load branch_span branch_radius leaf_span root_distance reach strong_buffer tree_leaves tree_counts
     set root_net [[$block findBTerm $clock] getNet]
     set leaves [lmap iterm [dict get $tree_leaves $clock] {node_of $iterm}]
     lassign [dict get $tree_counts $clock] direct_count gate_count copy_count
@@ -337,10 +361,11 @@ proc build_upper {clock} {
     set level 1
     set limit $first_branch_load
     set span $leaf_span
+    set radius 1e9
     while {[llength $nodes] > 1 && [group_load $nodes] > $limit} {
         set next {}
         set index 0
-        foreach group [split_load $nodes $limit $span] {
+        foreach group [split_load $nodes $limit $span $radius] {
             lappend next [add_buffer ${clock}_branch${level}_$index $group]
             incr index
         }
@@ -348,6 +373,7 @@ proc build_upper {clock} {
         set nodes $next
         set limit $branch_load
         set span $branch_span
+        set radius $branch_radius
         incr level
     }
 

@@ -57,12 +57,14 @@ module drop_latency_probe;
 
     wire       wr_clk = trb_tb.dut.g_lane[n].u_fifo.wr_clk;
     wire       wr_clear_n = trb_tb.dut.g_lane[n].u_fifo.wr_clear_n;
+    wire       wr_run = trb_tb.dut.g_lane[n].u_fifo.wr_run;
     wire       wr_valid = trb_tb.dut.g_lane[n].u_fifo.wr_valid;
     wire       full = trb_tb.dut.g_lane[n].u_fifo.full;
     wire       wr_enable = trb_tb.dut.g_lane[n].u_fifo.wr_enable;
     wire [3:0] wr_count = trb_tb.dut.g_lane[n].u_fifo.wr_count_seen;
     wire       drop_pending = trb_tb.dut.g_lane[n].u_fifo.drop_pending;
-    wire       rd_clear_n = trb_tb.dut.g_lane[n].u_fifo.rd_clear_n;
+    wire       rd_rst_n = trb_tb.dut.g_lane[n].u_fifo.rd_rst_n;
+    wire       rd_lane_run = trb_tb.dut.g_lane[n].u_fifo.rd_lane_run;
     wire       rd_valid = trb_tb.dut.g_lane[n].u_fifo.rd_valid;
     wire       rd_enable = trb_tb.dut.g_lane[n].u_fifo.rd_enable;
 
@@ -80,8 +82,12 @@ module drop_latency_probe;
       end
       last_wr_edge = $realtime;
 
+      // A core reset clears the pointers. A lane reset keeps them, stops the write side and discards the
+      // waiting reports with the FIFO's words.
       if (!wr_clear_n) begin
         writes = 0;
+        foreach (reports[i]) reports[i].cleared = 1;
+      end else if (!wr_run) begin
         foreach (reports[i]) reports[i].cleared = 1;
       end else begin
         if (int'(wr_count) > occupancy_max) occupancy_max = int'(wr_count);
@@ -147,7 +153,10 @@ module drop_latency_probe;
       end
 
       // Count pops and the edges between them while the FIFO holds words
-      if (!rd_clear_n) begin
+      if (!rd_lane_run) begin
+        foreach (reports[i]) reports[i].cleared = 1;
+      end
+      if (!rd_rst_n) begin
         pops = 0;
         last_pop_edge = -1;
         nonempty_edge = -1;
