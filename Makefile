@@ -31,7 +31,7 @@ function:
 # Lane FIFO proofs: the clear and the lane reset, and the drop report's latency
 formal:
 	mkdir -p build/formal
-	cd tests/formal && sby -f --prefix ../../build/formal/lane_fifo lane_fifo.sby
+	cd tests/formal && sby -f -j 3 --prefix ../../build/formal/lane_fifo lane_fifo.sby
 	cd tests/formal && sby -f -j 2 --prefix ../../build/formal/drop_report drop_report.sby
 
 # Constraints and taps on the placed database

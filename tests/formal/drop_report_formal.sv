@@ -75,8 +75,9 @@ module drop_report_formal #(
     end
   end
 
-  // Lane FIFO, core reset synchronizer, writer and register port
+  // Lane FIFO, core and lane reset synchronizers, writer and register port
   logic        core_sync_rst_n;
+  logic        rx_run;
   logic        lane_valid;
   logic [32:0] lane_data;
   logic        lane_pop;
@@ -91,9 +92,17 @@ module drop_report_formal #(
     .rst_n(core_sync_rst_n)
   );
 
+  trb_sync2 u_rx_reset_sync (
+    .clk(rx_clk),
+    .rst_n(1'b1),
+    .d(rx_rst_n),
+    .q(rx_run)
+  );
+
   trb_lane_fifo u_fifo (
     .wr_clk(rx_clk),
     .wr_rst_n(rx_rst_n),
+    .wr_run(rx_run),
     .wr_valid(wr_valid),
     .wr_data(wr_data),
     .rd_clk(core_clk),
@@ -180,7 +189,7 @@ module drop_report_formal #(
     rx_rst_n_before <= rx_rst_n;
     core_rst_n_before <= core_rst_n;
     wr_enable_before <= u_fifo.wr_enable;
-    wr_drop_before <= u_fifo.wr_clear_n & wr_valid & u_fifo.full;
+    wr_drop_before <= u_fifo.wr_clear_n & u_fifo.wr_run & wr_valid & u_fifo.full;
     drop_pending_before <= u_fifo.drop_pending;
     wr_bin_before <= u_fifo.wr_bin;
     rd_enable_before <= u_fifo.rd_enable;
@@ -196,6 +205,7 @@ module drop_report_formal #(
   logic write_now;
   logic read_now;
   logic resets_off;
+  logic lane_started;
 
   assign wr_rise = started & rx_clk & ~rx_clk_before;
   assign rd_rise = started & core_clk & ~core_clk_before;
@@ -204,8 +214,14 @@ module drop_report_formal #(
   assign read_now = rd_rise & rd_enable_before;
   assign resets_off = started & rx_rst_n & core_rst_n;
 
-  // Start with both resets asserted, and keep each off once released. A reset discards a waiting
-  // report, and the state after it is the state after the first one, so later resets add nothing.
+  // Follow only drops after the read side runs and its lane clear is done. Step 1 shows that this is
+  // by the fourth core_clk edge after both resets are off, and the clear sets the bits of an earlier
+  // drop itself.
+  assign lane_started = resets_off & u_fifo.rd_lane_run & ~u_fifo.lane_clear_pending;
+
+  // Start with both resets asserted, and keep each off once released. A core reset clears a waiting
+  // report with the FIFO, and the clear at the end of a lane reset sets the report's bits itself, so
+  // later resets are left out.
   always_comb begin
     if (!started) begin
       assume (!rx_rst_n && !core_rst_n);
@@ -309,7 +325,7 @@ module drop_report_formal #(
       end
       case (watch)
         IDLE: begin
-          if (drop_now && watch_pick) begin
+          if (drop_now && watch_pick && lane_started) begin
             watch <= DROPPED;
             age <= '0;
             pop_cycles <= '0;
@@ -399,11 +415,14 @@ module drop_report_formal #(
   assign unread = wr_bin_before - rd_bin_before;
   assign ahead = flag_index - rd_bin_before;
   assign watch_released = (watch == IDLE)
-                       || (u_fifo.wr_clear_n && core_sync_rst_n && (watch != POPPED || u_fifo.rd_clear_n));
+                       || (u_fifo.wr_clear_n && core_sync_rst_n && rx_run && u_fifo.rd_lane_run);
   assign report_held = (watch != DROPPED || drop_pending_before)
                     && (watch != WRITTEN || (ahead < unread && entry_drop[flag_index[2:0]]))
                     && (watch != POPPED || report_edge || rd_rise || (u_writer.in_valid[0] && u_writer.in_drop[0]))
                     && (watch != POPPED || !report_edge || rd_rise || (overflow_set & LANE_CARRIERS) == LANE_CARRIERS);
+
+  // The register port's overflow register, connected by the script because the port is read apart
+  logic [15:0] sticky_overflow;
 
   // Step 1 checks at the edges: the next written word carries the report, the writer flags the four
   // carriers one edge after the pop and the sticky bits hold them one edge later
@@ -412,7 +431,7 @@ module drop_report_formal #(
   assign report_moves = !(watch == DROPPED && write_now && !drop_pending_before)
                      && !(watch == WRITTEN && read_now && rd_bin_before == flag_index && !lane_drop_before)
                      && !(watch == POPPED && rd_rise && !report_edge && (overflow_set & LANE_CARRIERS) != LANE_CARRIERS)
-                     && !(watch == POPPED && rd_rise && report_edge && (u_regs.overflow & LANE_CARRIERS) != LANE_CARRIERS);
+                     && !(watch == POPPED && rd_rise && report_edge && (sticky_overflow & LANE_CARRIERS) != LANE_CARRIERS);
 
   // Step 1 lemmas on the split: every cycle falls in one part, at most eight pops come before the
   // flagged word's, and each run of waiting cycles ends in a pop
@@ -432,7 +451,26 @@ module drop_report_formal #(
                       || (watch == POPPED && 12'(wait_cycles) <= 12'(HEAD_WAIT) * 12'(pop_cycles))
                       || (watch != POPPED && 12'(wait_cycles) <= 12'(HEAD_WAIT) * 12'(pop_cycles) + 12'(unpopped)));
 
-  // Step 1 lemma on the resets: an edge of a clock inside a reset clears that clock's side
+  // Step 1 lemmas on the resets: both count the same edges until one is released, an edge of a clock
+  // inside the core reset clears that clock's side, and the FIFO stays empty at zero while the lane
+  // reset holds the write side after the core reset. The FIFO's head can stay valid up to the first
+  // edge of a core reset, so the head wait is clear from the second.
+  logic resets_paired;
+  logic lane_holds;
+
+  assign resets_paired = (rx_rst_n || core_rst_n || (lane_reset_wr_edges == core_reset_wr_edges
+                                                     && lane_reset_rd_edges == core_reset_rd_edges))
+                      && (rx_rst_n || !core_rst_n || (lane_reset_wr_edges >= 3'(MIN_EDGES)
+                                                      && lane_reset_rd_edges >= 3'(MIN_EDGES)))
+                      && (!rx_rst_n || core_rst_n || (core_reset_wr_edges >= 3'(MIN_EDGES)
+                                                      && core_reset_rd_edges >= 3'(MIN_EDGES)));
+  assign lane_holds = rx_rst_n || !core_rst_n
+                   || (u_fifo.wr_bin == '0 && u_fifo.wr_gray == '0 && u_fifo.rd_gray_seen == '0
+                       && u_fifo.rd_bin == '0 && u_fifo.rd_gray == '0 && u_fifo.wr_gray_seen == '0
+                       && u_fifo.u_rd_gray_sync.meta == '0 && u_fifo.u_wr_gray_sync.meta == '0
+                       && u_fifo.u_rd_gray_sync.d_before == '0 && u_fifo.u_wr_gray_sync.d_before == '0
+                       && unpopped == '0);
+
   logic in_reset;
   logic wr_cleared;
   logic rd_cleared;
@@ -441,40 +479,62 @@ module drop_report_formal #(
   logic reset_clears;
 
   assign in_reset = !rx_rst_n || !core_rst_n;
-  assign wr_cleared = (!rx_rst_n && lane_reset_wr_edges != '0) || (!core_rst_n && core_reset_wr_edges != '0);
-  assign rd_cleared = (!rx_rst_n && lane_reset_rd_edges != '0) || (!core_rst_n && core_reset_rd_edges != '0);
-  assign wr_settled = (!rx_rst_n && lane_reset_wr_edges >= 3'd2) || (!core_rst_n && core_reset_wr_edges >= 3'd2);
-  assign rd_settled = (!rx_rst_n && lane_reset_rd_edges >= 3'd2) || (!core_rst_n && core_reset_rd_edges >= 3'd2);
+  assign wr_cleared = !core_rst_n && core_reset_wr_edges != '0;
+  assign rd_cleared = !core_rst_n && core_reset_rd_edges != '0;
+  assign wr_settled = !core_rst_n && core_reset_wr_edges >= 3'd2;
+  assign rd_settled = !core_rst_n && core_reset_rd_edges >= 3'd2;
   assign reset_clears = (!in_reset || (u_fifo.u_rd_gray_sync.meta == '0 && u_fifo.u_wr_gray_sync.meta == '0))
                      && (!wr_cleared || (u_fifo.wr_bin == '0 && u_fifo.wr_gray == '0 && u_fifo.rd_gray_seen == '0))
-                     && (!rd_cleared || (u_fifo.rd_bin == '0 && u_fifo.rd_gray == '0 && u_fifo.wr_gray_seen == '0
-                                         && unpopped == '0))
+                     && (!rd_cleared || (u_fifo.rd_bin == '0 && u_fifo.rd_gray == '0 && u_fifo.wr_gray_seen == '0))
                      && (!wr_settled || u_fifo.u_wr_gray_sync.d_before == '0)
-                     && (!rd_settled || u_fifo.u_rd_gray_sync.d_before == '0);
+                     && (!rd_settled || (u_fifo.u_rd_gray_sync.d_before == '0 && unpopped == '0));
 
-  // Step 1 lemma on the release: a side still held by its synchronized clear has done nothing, and
-  // the write side has not started before the read side has
+  // Step 1 lemma on the release: a side still held by its synchronized clear or lane reset has done
+  // nothing, and the write side has not started before the read side has
   logic release_clears;
 
-  assign release_clears = (u_fifo.rd_clear_n
+  assign release_clears = (core_sync_rst_n
                            || (u_fifo.rd_bin == '0 && u_fifo.rd_gray == '0 && u_fifo.wr_gray_seen == '0
                                && u_fifo.u_wr_gray_sync.meta == '0 && u_fifo.u_rd_gray_sync.d_before == '0))
-                       && (u_fifo.wr_clear_n
+                       && ((u_fifo.wr_clear_n && rx_run)
                            || (u_fifo.wr_bin == '0 && u_fifo.wr_gray == '0 && u_fifo.rd_gray_seen == '0
                                && u_fifo.u_rd_gray_sync.meta == '0 && u_fifo.u_wr_gray_sync.d_before == '0
                                && u_fifo.rd_bin == '0 && u_fifo.rd_gray == '0 && u_fifo.wr_gray_seen == '0
                                && u_fifo.u_wr_gray_sync.meta == '0 && u_fifo.u_rd_gray_sync.d_before == '0));
 
-  // Step 1 lemma on the reset synchronizers: once off, a reset stays off
-  logic releases_hold;
+  // Step 1 lemmas on the reset synchronizers: once off, a reset stays off. The two lane reset
+  // synchronizers show the reset from their second edge inside it and its end only after it, and
+  // the read side runs with its lane clear done by the fourth core_clk edge after both resets.
+  logic [2:0] release_edges = '0;
+  logic       releases_hold;
+  logic       lane_syncs_hold;
+
+  always_ff @(posedge global_clock) begin
+    if (!resets_off) begin
+      release_edges <= '0;
+    end else if (rd_rise && release_edges != 3'd7) begin
+      release_edges <= release_edges + 3'd1;
+    end
+  end
 
   assign releases_hold = (!u_core_reset_sync.rst_n || u_core_reset_sync.release_meta)
-                      && (!u_fifo.u_wr_clear_sync.rst_n || u_fifo.u_wr_clear_sync.release_meta)
-                      && (!u_fifo.u_rd_lane_sync.rst_n || u_fifo.u_rd_lane_sync.release_meta);
+                      && (!u_fifo.u_wr_clear_sync.rst_n || u_fifo.u_wr_clear_sync.release_meta);
+  assign lane_syncs_hold = (rx_rst_n || lane_reset_wr_edges < 3'd2 || !u_rx_reset_sync.meta)
+                        && (rx_rst_n || lane_reset_wr_edges < 3'd3 || !rx_run)
+                        && (rx_rst_n || lane_reset_rd_edges < 3'd2 || !u_fifo.u_rd_lane_sync.meta)
+                        && (rx_rst_n || lane_reset_rd_edges < 3'd3 || !u_fifo.rd_lane_run)
+                        && (!rx_rst_n || ((!rx_run || u_rx_reset_sync.meta)
+                                          && (!u_rx_reset_sync.meta || u_rx_reset_sync.d_before)))
+                        && (!rx_rst_n || ((!u_fifo.rd_lane_run || u_fifo.u_rd_lane_sync.meta)
+                                          && (!u_fifo.u_rd_lane_sync.meta || u_fifo.u_rd_lane_sync.d_before)))
+                        && (!resets_off || release_edges < 3'd2
+                            || (u_fifo.u_rd_lane_sync.meta && u_core_reset_sync.release_meta))
+                        && (!resets_off || release_edges < 3'd3 || (u_fifo.rd_lane_run && core_sync_rst_n))
+                        && (!resets_off || release_edges < 3'd4 || lane_started);
 
   logic step1_holds;
 
-  assign step1_holds = reset_clears && releases_hold
+  assign step1_holds = resets_paired && lane_holds && reset_clears && releases_hold && lane_syncs_hold
                     && (!resets_off
                         || (release_clears && watch_released && pointers_ordered && report_held && report_moves && split_sums && pops_bounded && waits_bounded));
 
@@ -544,7 +604,7 @@ module drop_report_formal #(
   assign flag_past = flag_index - rd_bin_before;
   assign crossing_checks = {
     rx_level_steps != 2'd0 && (!rx_clk || rx_level_steps <= 2'd2),
-    (!u_fifo.wr_clear_n || u_fifo.rd_clear_n),
+    (!u_fifo.wr_clear_n || core_sync_rst_n),
     (!in_reset || !wr_settled || !rd_settled || pass_edges == '0),
     !resets_off || watch == IDLE || !lane_clear,
     !resets_off || 4'(u_fifo.wr_bin - wr_meta) <= 4'd2,
