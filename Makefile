@@ -28,10 +28,16 @@ bench:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(SIGNOFF_OUT)/function
 
-# Lane FIFO proofs: the clear and the lane reset, and the drop report's latency
+# Lane FIFO proofs: the clear and the lane reset, the lane reset into the ring writer on this and
+# on release 1.2.1's FIFO, and the drop report's latency
 formal:
-	mkdir -p build/formal
+	rm -rf build/formal/release_1_2_1
+	mkdir -p build/formal/release_1_2_1/rtl
+	git show 851887a:rtl/trb_lane_fifo.sv > build/formal/release_1_2_1/rtl/trb_lane_fifo.sv
+	git show 851887a:eco/eco1_rtl.patch | awk '/^diff /{keep = ($$0 ~ / b\/rtl\/trb_lane_fifo.sv$$/)} keep' \
+		| patch -s -p1 -d build/formal/release_1_2_1
 	cd tests/formal && sby -f -j 3 --prefix ../../build/formal/lane_fifo lane_fifo.sby
+	cd tests/formal && sby -f -j 3 --prefix ../../build/formal/lane_reset lane_reset.sby
 	cd tests/formal && sby -f -j 2 --prefix ../../build/formal/drop_report drop_report.sby
 
 # Constraints and taps on the placed database
