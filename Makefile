@@ -29,16 +29,37 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(SIGNOFF_OUT)/function
 
 # Lane FIFO proofs: the clear and the lane reset, the lane reset into the ring writer on this and
-# on release 1.2.1's FIFO, and the drop report's latency
+# on release 1.2.1's FIFO, and the drop report's latency. Every task must end as its file expects.
+FORMAL_OUT := build/formal
+FORMAL_JOBS := 3
+FORMAL_PROOFS := lane_fifo lane_reset drop_report
+
 formal:
-	rm -rf build/formal/release_1_2_1
-	mkdir -p build/formal/release_1_2_1/rtl
-	git show 851887a:rtl/trb_lane_fifo.sv > build/formal/release_1_2_1/rtl/trb_lane_fifo.sv
+	rm -rf $(FORMAL_OUT)/release_1_2_1
+	mkdir -p $(FORMAL_OUT)/release_1_2_1/rtl
+	git show 851887a:rtl/trb_lane_fifo.sv > $(FORMAL_OUT)/release_1_2_1/rtl/trb_lane_fifo.sv
 	git show 851887a:eco/eco1_rtl.patch | awk '/^diff /{keep = ($$0 ~ / b\/rtl\/trb_lane_fifo.sv$$/)} keep' \
-		| patch -s -p1 -d build/formal/release_1_2_1
-	cd tests/formal && sby -f -j 3 --prefix ../../build/formal/lane_fifo lane_fifo.sby
-	cd tests/formal && sby -f -j 3 --prefix ../../build/formal/lane_reset lane_reset.sby
-	cd tests/formal && sby -f -j 2 --prefix ../../build/formal/drop_report drop_report.sby
+		| patch -s -p1 -d $(FORMAL_OUT)/release_1_2_1
+	@status=0; \
+	for proof in $(FORMAL_PROOFS); do \
+		echo "formal: running tests/formal/$$proof.sby"; \
+		rm -rf $(FORMAL_OUT)/$${proof}_*; \
+		( set -o pipefail; cd tests/formal && sby -f -j $(FORMAL_JOBS) --prefix ../../$(FORMAL_OUT)/$$proof $$proof.sby 2>&1 \
+			| tee ../../$(FORMAL_OUT)/$$proof.log | grep --line-buffered ' DONE ' ) || status=1; \
+	done; \
+	printf '%-26s %-8s %-8s %-30s %s\n' task result expected engine seconds; \
+	for proof in $(FORMAL_PROOFS); do \
+		for task in $$(cd tests/formal && sby --dumptasks $$proof.sby); do \
+			dir=$(FORMAL_OUT)/$${proof}_$$task; \
+			expected=PASS; grep -qsx 'expect fail' $$dir/config.sby && expected=FAIL; \
+			engine=$$(awk '/^\[engines\]/ {getline; print; exit}' $$dir/config.sby 2>/dev/null); \
+			read result code seconds 2>/dev/null < $$dir/status || { result=MISSING; code=1; seconds=-; }; \
+			test "$$code" = 0 || status=1; \
+			printf '%-26s %-8s %-8s %-30s %s\n' $${proof}_$$task "$$result" $$expected "$$engine" "$$seconds"; \
+		done; \
+	done; \
+	echo "formal: exit $$status"; \
+	exit $$status
 
 # Constraints and taps on the placed database
 early: $(FLOW_BUILD)/5_place.odb

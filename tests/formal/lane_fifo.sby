@@ -31,6 +31,7 @@ edgeless: expect fail
 cover: mode cover
 cover: depth 40
 multiclock on
+timeout 2400
 
 [engines]
 prove: abc pdr
