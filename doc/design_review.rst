@@ -9,7 +9,8 @@ each from the section of the same number. Rows R13 to R17 were found later, agai
 the same form. Rows R18 to R24 are the findings of the review of ECO 1, made before the patch against the
 requirements, the plan and the change, and R25 was found on the first ECO layout. R26 was found by a surviving
 mutant of the second draw and closed in release 1.2.1. R27 and R28 are faults of the RTL up to release 1.2.1,
-closed in release 1.3.
+closed in release 1.3. R29 to R33 are the findings of the review of those changes, made against the requirements,
+the plan and the interface.
 
 The last column names what covers each case. Bench runs are named as in ``design.json`` (``test=NAME`` of the
 testbench ``trb_tb``). SVA in the RTL are concurrent assertions inside the modules, checked in every bench run and
@@ -277,17 +278,58 @@ missing.
        read side. The writer's held-sample clock gate and its ``in_valid`` flop sample the pop separately, so
        they could disagree and accept the held sample a second time, at the next carrier position, as a sample
        in another carrier's word.
-     - medium
+     - high
      - The lane reset enters two-flop synchronizers that take both its edges, one on ``rx_clk<n>`` and one on
        ``core_clk``. It clears neither FIFO pointer. Writes stop, and the read side discards the FIFO's words
        while it sees the lane in reset. The minimum length is 16 ns, so that every word is discarded.
-     - The lane FIFO proof in ``make formal`` (``tests/formal/lane_fifo.sby``), which lets each sampling element
-       see the assertion at its own edge, and the bench's lane reset runs: ``test=lane_reset``,
-       ``test=all_resets`` and the lane resets of ``test=overflow``. Covered. The proof runs only by hand,
+     - The lane reset proof in ``make formal`` (``tests/formal/lane_reset.sby``), which lets each sampling
+       element see the assertion at its own edge and fails on release 1.2.1's FIFO, the lane FIFO proof
+       (``tests/formal/lane_fifo.sby``), and the bench's lane reset runs: ``test=lane_reset``,
+       ``test=all_resets`` and the lane resets of ``test=overflow``. Covered. The proofs run only by hand,
        outside CI and ``make signoff``.
+   * - R29
+     - The feedthrough's control stages were cleared by the fabric reset synchronizer and its data stages gated
+       by a second synchronizer of the same pin. A release close to a ``fabric_clk`` edge can resolve
+       differently in the two, so that one transfer leaves with live control bits and a stale data word.
+     - high
+     - Control and data stages both follow the one synchronizer ``u_fabric_run_sync``. The reset synchronizer
+       only holds ``ft_out_ctrl`` at 0 from the assertion.
+     - ``test=feedthrough`` checks that both outputs restart together at the fourth edge after the release.
+       No test models two synchronizers resolving apart, and with one synchronizer none is needed. Covered by
+       the structure.
+   * - R30
+     - The lane reset's 16 ns minimum rests on discarding up to 11 words, but no run held a lane reset at that
+       length over a full FIFO with the lane still sending, and a core reset in ``test=all_resets`` clears the
+       pointers and hides the discard.
+     - medium
+     - The lane FIFO proof's ``stale`` task proves that no word written before a lane reset is popped after it
+       when the reset covers three ``rx_clk<n>`` edges and then eight ``core_clk`` edges, at most 13.7 ns in
+       ``func``, and ``stale_short`` fails at seven.
+     - ``make formal`` (``tests/formal/lane_fifo.sby``, tasks ``stale`` and ``stale_short``) and
+       ``test=lane_reset``. Partly covered: the bench does not fill the FIFO before a lane reset.
+   * - R31
+     - A request raised just after a core reset's release was given the fifth edge after ``reg_req`` rises,
+       although the request synchronizer is held in reset until the second edge after the release.
+     - low
+     - *TRB interface*, Register port, gives the later of the fifth edge after ``reg_req`` rises and the
+       seventh after the release.
+     - The bench's acknowledge-edge check at every access, and ``test=core_reset`` for a request held across
+       the reset. A request raised in the two edges after the release is not run.
+   * - R32
+     - The lane reset derivation left out the 0.94 ns bound of the pointer crossing (9.0 ns instead of
+       9.94 ns for the last word), and rounded 2.82 ns down.
+     - low
+     - The derivation in *TRB timing-recovery elastic sample buffer*, Resets, includes the bound. The
+       minimum of 16 ns is unchanged.
+     - The ``stale`` task above. Covered.
+   * - R33
+     - The plan's scan chain lengths and plain-flop counts predate the synchronizers added in release 1.3.
+     - low
+     - The counts come from the release 1.3 layout's chain trace.
+     - ``scripts/scan_shift.sh`` on the final netlist, in ``make signoff``. Covered.
 
-Four cases are only partly covered. R5 has no core reset swept over the carrier rotation and no reset longer than
+Five cases are only partly covered. R5 has no core reset swept over the carrier rotation and no reset longer than
 its minimum. R9 is judged on the final layout but not after the tree stage. R5, R17 and R28 also rest on the lane
 FIFO proof, which no automatic run repeats. For ECO 1, the 200-cycle bound is proved only under a head wait that
 rests on a count (R19), and a W1C meeting a report at the same edge rests on the register port's existing rule
-(R24).
+(R24). The lane reset at its minimum over a full FIFO rests on the proof (R30).
