@@ -76,10 +76,13 @@ missing.
      - ``test=lane_reset`` asserts each ``rx_rst_n<n>`` alone mid-traffic at its minimum length, at each of the
        four positions of the lane's carrier rotation, so that the next frame after the release falls on each of
        the first four edges. It scores samples in another carrier's ring and expects exactly the lane's four
-       overflow bits. ``test=core_reset`` asserts ``core_rst_n`` alone mid-traffic, and ``make formal`` proves
-       the lane FIFO clear. Partly covered, because ``core_rst_n`` alone is not swept over the carrier rotation
-       and every reset in these runs lasts exactly its minimum length. The proof runs only by hand, outside CI
-       and ``make signoff``.
+       overflow bits. ``test=core_reset`` asserts ``core_rst_n`` alone mid-traffic. In ``make formal``, the lane
+       FIFO proof shows that the FIFO reads its entries in write order through lane resets of any length and
+       discards every word from before a lane reset of its minimum length, and the lane reset proof shows that
+       the writer's lane stage accepts each popped word once. Partly covered, because ``core_rst_n`` alone is not
+       swept over the carrier rotation, every reset in the bench runs lasts exactly its minimum length, and no
+       proof covers the pair buffers or the lane position. The proofs run only by hand, outside CI and
+       ``make signoff``.
    * - R6
      - After ``reg_ack``, a slow requester loads its next address while ``reg_req`` is still high. A core reset
        then makes the port serve it as a new request, writing a value that was never requested, or never
@@ -186,9 +189,12 @@ missing.
        synchronizer in its own clock. The pointer synchronizers' first stages are held at zero, so no clear has
        to cross a synchronizer before the pointers go to zero. It needs one clean edge of each clock inside the
        reset. A lane reset clears no pointer, and the FIFO's words are discarded instead (R28).
-     - ``test=lane_reset`` and ``make formal`` (``tests/formal/lane_fifo.sby``), which fails on a copy whose write
-       side the core reset does not clear. SVA in ``trb_lane_fifo`` on both pointers. Covered. The proof runs
-       only by hand, outside CI and ``make signoff``.
+     - ``test=lane_reset``, and the lane FIFO proof in ``make formal`` (``tests/formal/lane_fifo.sby``). Every
+       read takes an entry written since the last core reset and not read since, in write order, through lane
+       resets of any length, and after a lane reset that holds three ``rx_clk<n>`` and then eight ``core_clk``
+       edges no word from before it is popped. Its tasks with one ``core_clk`` edge fewer and with a core reset
+       that holds no clock edge must fail, and do. SVA in ``trb_lane_fifo`` on both pointers. Covered. The proof
+       runs only by hand, outside CI and ``make signoff``.
 
    * - R18
      - ECO 1. The drop report has no bound when the lane stops after a drop: the flag waits on the write side for
@@ -207,9 +213,12 @@ missing.
      - The plan derives the bound per head word written, at most five of them, about 100 cycles and 130 after
        an earlier shift, against the stated 200.
      - The drop latency probe (``tests/probes/drop_latency_probe.sh``) measures the largest latency over the
-       overflow run's drops. Since release 1.2.1, ``make formal`` proves the 200-cycle bound on the FIFO, its
-       synchronizers and the writer's drop path, with the writer's queue and moves cut and a head wait of at
-       most 18 cycles assumed from this count. The count itself is not proved. Partly covered.
+       overflow run's drops. ``make formal`` proves the 200-cycle bound on the RTL's lane FIFO, its pointer and
+       reset synchronizers, the writer's drop path and the register port, with the writer's word queue, head
+       position and move grants cut and a head wait of at most 18 cycles assumed from this count. The count
+       itself is not proved, and the proof follows only drops after the first resets, so that later resets add
+       nothing is an argument (*TRB timing-recovery elastic sample buffer*, Report latency). Partly covered. The
+       proof runs only by hand, outside CI and ``make signoff``.
    * - R20
      - ECO 1. ``drop_pending`` is on an ungated lane clock leaf and entry bit 33 behind its entry clock gate, so a
        late gated clock could let bit 33 take the cleared flag and lose the report.
@@ -281,13 +290,19 @@ missing.
      - The lane reset enters two-flop synchronizers that take both its edges, one on ``rx_clk<n>`` and one on
        ``core_clk``. It clears neither FIFO pointer. Writes stop, and the read side discards the FIFO's words
        while it sees the lane in reset. The minimum length is 16 ns, so that every word is discarded.
-     - The lane FIFO proof in ``make formal`` (``tests/formal/lane_fifo.sby``), which lets each sampling element
-       see the assertion at its own edge, and the bench's lane reset runs: ``test=lane_reset``,
-       ``test=all_resets`` and the lane resets of ``test=overflow``. Covered. The proof runs only by hand,
-       outside CI and ``make signoff``.
+     - The lane reset proof in ``make formal`` (``tests/formal/lane_reset.sby``) lets the held-sample gate and
+       ``in_valid`` each take an input's old or new value at an edge. The FIFO's valid and clear, and its head
+       word and drop bit while valid, change only at ``core_clk`` edges, and every sample that the writer's lane
+       stage accepts was loaded into ``held`` by its own pop and is accepted once. The lane stage is a model,
+       which a further task matches to lane 0 of the ring writer while both samplers take the new value. On
+       release 1.2.1's FIFO its three old tasks must fail, and do, one with a sample accepted twice. The lane
+       FIFO proof (``tests/formal/lane_fifo.sby``) shows that a lane reset of its minimum length leaves no word
+       from before it. The bench's lane reset runs: ``test=lane_reset``, ``test=all_resets`` and the lane resets
+       of ``test=overflow``. Covered. The proofs run only by hand, outside CI and ``make signoff``.
 
-Four cases are only partly covered. R5 has no core reset swept over the carrier rotation and no reset longer than
-its minimum. R9 is judged on the final layout but not after the tree stage. R5, R17 and R28 also rest on the lane
-FIFO proof, which no automatic run repeats. For ECO 1, the 200-cycle bound is proved only under a head wait that
-rests on a count (R19), and a W1C meeting a report at the same edge rests on the register port's existing rule
-(R24).
+Four cases are only partly covered. R5 has no core reset swept over the carrier rotation, no bench run with a
+reset longer than its minimum and no proof of the pair buffers or the lane position. R9 is judged on the final
+layout but not after the tree stage. R5, R17 and R28 also rest on the lane FIFO and lane reset proofs, which no
+automatic run repeats. For ECO 1, the 200-cycle bound is proved only for drops after the first resets and under a
+head wait that rests on a count (R19), and a W1C meeting a report at the same edge rests on the register port's
+existing rule (R24).

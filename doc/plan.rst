@@ -102,7 +102,9 @@ discarded: the eight that the FIFO can hold and up to three written while the wr
 from 2.82 ns, they are gone by 13.18 ns,
 and the minimum is set at 16 ns, eight ``rx_clk<n>`` cycles. In ``shift`` every clock runs at 5 ns. Both sides
 stop within 15 ns, the last word reaches the read side by 31 ns, and 11 discards from 15 ns end by 70 ns, so the
-minimum is set at 80 ns.
+minimum is set at 80 ns. The lane FIFO proof shows that three ``rx_clk<n>`` edges and then eight ``core_clk`` edges
+inside the reset leave no word from before it, which takes at most 6.2 + 7.5 = 13.7 ns in ``func`` and 55 ns in
+``shift``, and that seven ``core_clk`` edges can leave one (see Lane FIFO and lane reset proofs).
 
 A lane reset may start while ``rx_clk<n>`` is stopped. The write side then stops, and its last words cross, only
 once the clock runs again, so the count above holds from the restart, and the clock must run for at least eight
@@ -124,13 +126,13 @@ transfer while the logic behind it is in reset, and a transfer in the first cycl
 Lane FIFO clear and lane reset
 ------------------------------
 
-When the core reset is asserted, every lane FIFO clears at once, asynchronously, in both clock domains. The write
-side's pointer and drop flag are cleared by a reset synchronizer in ``rx_clk<n>`` fed from the core domain's
-synchronized reset, which falls as soon as ``core_rst_n`` does, and the read side by that synchronized core reset.
-The first stage of each pointer synchronizer is held at zero while its own side is cleared. No clear indication
-has to cross a synchronizer before the pointers go to zero, so a side never compares a new pointer with an old
-one. The clear needs one clean edge of each clock inside the reset, and each side restarts two of its own edges
-after its reset ends.
+When the core reset is asserted, the clear of every lane FIFO asserts at once, asynchronously, in both clock
+domains. The write side's pointer and drop flag are cleared by a reset synchronizer in ``rx_clk<n>`` fed from the
+core domain's synchronized reset, which falls as soon as ``core_rst_n`` does, and the read side by that synchronized
+core reset. The first stage of each pointer synchronizer is held at zero while its own side is cleared. No clear
+indication has to cross a synchronizer before the pointers go to zero, so a side never compares a new pointer with
+an old one. The clear needs one clean edge of each clock inside the reset, and each side restarts two of its own
+edges after its reset ends.
 
 A lane reset clears neither pointer. The write side stops writing from the ``rx_clk<n>`` edge at which its
 synchronizer shows the reset, the second or third edge after the fall, and the capture registers stop with it.
@@ -144,6 +146,161 @@ reset with the core out of reset, before the first word of the new run. It does 
 released together, because the core reset has cleared the ring writer anyway. A word offered while the FIFO is full
 is dropped, which never happens at the specified rates. Since ECO 1 the drop is reported in the lane's overflow bits
 (see ECO 1).
+
+Lane FIFO and lane reset proofs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make formal`` proves the FIFO's clear and lane reset in ``tests/formal/lane_fifo.sby``, and the lane reset's
+path into the ring writer in ``tests/formal/lane_reset.sby``. Both read the RTL in ``rtl/`` and the clock gate's
+latch model in ``tb/models``, and both assume the following:
+
+* Both resets start asserted, and a core reset holds over at least one edge of each clock. A lane reset can start
+  and end at any time and last any length, except in the stale tasks below.
+* ``rx_clk<n>`` and ``core_clk`` run freely, with no relation between their edges, and every input can change at
+  any solver step.
+* A flop takes the value that its input had one step before its edge. A synchronizer bit whose input changes at
+  that step can take the new value or the one before, as if it resolved late.
+* The words are small tags instead of 33 bits, 3 bits in the lane FIFO proof and 5 in the lane reset proof.
+
+The lane FIFO proof drives the FIFO through the core reset synchronizer and a two-flop synchronizer of the lane
+reset, as the top level does, and numbers the words that it writes. Its tasks are these:
+
+* ``prove``: every read, a pop or a discard during a lane reset, takes an entry written since the last core reset
+  and not read since, and the entries are read in the order written, through lane resets of any length and timing.
+  No write overwrites an unread entry. ``rd_valid`` is 0 from the third ``core_clk`` edge inside a lane reset, and
+  the FIFO's own pointer assertions hold. Only a core reset clears the proof's record of unread entries, so no
+  entry is skipped or read twice across a lane reset.
+* ``stale``: after a lane reset held over three ``rx_clk<n>`` edges and then eight ``core_clk`` edges, no word
+  written before the reset ended is popped. Every such word is discarded while the reset holds.
+* ``stale_short`` (the same with seven ``core_clk`` edges) and ``edgeless`` (a core reset with no clock edge inside)
+  must fail.
+* ``cover`` reaches a lane clear with the core out of reset, a discard, a read of the last entry and a pop after a
+  lane reset.
+
+The lane reset proof adds a model of the ring writer's lane stage for lane 0: the pop, the held-sample clock gate,
+``held``, ``in_valid``, the accept and the alignment. It also assumes the following:
+
+* The writer's word queue holds any count of zero to two words, and the count can change at any ``core_clk`` edge.
+* The gate's enable latch and the ``in_valid`` flop each take a changing input's old or new value at an edge, on
+  independent choices, so that they can disagree as in the ring writer.
+* An accept in a cycle that ends in a core reset is ignored, because that reset clears whatever it stored.
+* The FIFO's read pointer flops take no such choice. The ``edges`` task shows that their inputs change only at
+  ``core_clk`` edges.
+* The FIFO's and the writer's own assertions are left out. The lane FIFO proof covers the former, and the latter
+  rest on the word queue that the proof replaces.
+
+Its tasks are these:
+
+* ``model``: the model matches lane 0 of ``trb_ring_writer`` whenever both samplers take the new value. In this
+  task the writer's word queue is cut, and the model takes its count from it.
+* ``edges``: ``rd_valid`` and ``rd_clear`` change only at ``core_clk`` edges, and the head word and its drop bit
+  only then while the head stays valid. The writer's pop changes between edges only when a core reset asserts.
+* ``accept``: every sample that the lane stage accepts was loaded into ``held`` at the ``core_clk`` edge that set
+  ``in_valid``, from a pop at that edge that moved the read pointer past it, and it is the word written at that
+  pointer (each tag holds the write pointer with its wrap bit). ``held`` is loaded again between any two accepts,
+  so each popped word is accepted once.
+* ``reach`` (an accept after an accept, a lane reset and its clear) and ``window`` (a sampler that takes an input's
+  old value) search from reset and must fail, which shows that the proof reaches these cases.
+* ``old_edges`` and ``old_accept`` run the checks of ``edges`` and of ``accept``, and ``old_twice`` the last check
+  of ``accept`` alone, on release 1.2.1's FIFO, which ``make formal`` builds in ``build/formal/release_1_2_1`` from
+  ``trb_lane_fifo.sv`` at commit 851887a with ECO 1's change to that file. They must fail. In ``old_edges``,
+  ``rx_rst_n<n>`` falls and ``rd_valid`` falls between ``core_clk`` edges. In ``old_accept``, the lane reset
+  asserts one step before an edge while the head is popped, the gate takes the new pop of 0 and does not load
+  ``held``, ``in_valid`` takes the old pop of 1, and the writer accepts the sample in ``held``, which was never
+  popped. In ``old_twice``, word 0 is popped and accepted, ``rx_rst_n<n>`` falls one step before the next edge, the
+  gate keeps ``held`` while ``in_valid`` is set again, and the same sample is accepted a second time.
+
+``make formal`` at commit 5529397 ran these tasks at three jobs on a shared machine, so the times are a guide only.
+A step is one solver step, and a clock cycle takes at least two.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 18 12 18 10
+
+   * - Task
+     - Engine
+     - Depth
+     - Expected
+     - Result
+     - Time (s)
+   * - ``lane_fifo`` ``prove``
+     - abc pdr
+     - unbounded
+     - pass
+     - pass
+     - 755
+   * - ``lane_fifo`` ``stale``
+     - abc pdr
+     - unbounded
+     - pass
+     - pass
+     - 300
+   * - ``lane_fifo`` ``stale_short``
+     - abc pdr
+     - unbounded
+     - fail
+     - fail at step 71
+     - 54
+   * - ``lane_fifo`` ``edgeless``
+     - abc pdr
+     - unbounded
+     - fail
+     - fail at step 10
+     - 55
+   * - ``lane_fifo`` ``cover``
+     - smtbmc z3
+     - 40
+     - pass
+     - 4 of 4 covers reached
+     - 53
+   * - ``lane_reset`` ``model``
+     - abc pdr
+     - unbounded
+     - pass
+     - pass
+     - 8
+   * - ``lane_reset`` ``edges``
+     - abc pdr
+     - unbounded
+     - pass
+     - pass
+     - 73
+   * - ``lane_reset`` ``accept``
+     - abc pdr
+     - unbounded
+     - pass
+     - pass
+     - 204
+   * - ``lane_reset`` ``reach``
+     - smtbmc z3
+     - 60
+     - fail
+     - fail at step 23
+     - 7
+   * - ``lane_reset`` ``window``
+     - smtbmc z3
+     - 20
+     - fail
+     - fail at step 7
+     - 2
+   * - ``lane_reset`` ``old_edges``
+     - abc pdr
+     - unbounded
+     - fail
+     - fail at step 17
+     - 9
+   * - ``lane_reset`` ``old_accept``
+     - abc pdr
+     - unbounded
+     - fail
+     - fail at step 15
+     - 9
+   * - ``lane_reset`` ``old_twice``
+     - abc pdr
+     - unbounded
+     - fail
+     - fail at step 22
+     - 10
 
 Memories and ring addressing
 ============================
@@ -756,33 +913,88 @@ verification section timed the 120 drops of the patched overflow run: every repo
 edges after its word's pop, at most 16 ``core_clk`` edges after its drop, and 52 edges after the restart where the
 lane clock had stopped. The probe shows the drops that the run makes, not the worst case.
 
-``make formal`` proves the bound in ``tests/formal/drop_report.sby`` on the patched lane FIFO, its Gray pointer
-synchronizers, which may resolve half a ``core_clk`` period late, the reset synchronizers, the ring writer and the
-register port. It follows one freely chosen drop through ``drop_pending``, bit 33 of the next written entry,
-``held`` bit 33, ``overflow_set`` and the sticky overflow register. The proof assumes what the interface states and
-what the count above gives:
+``make formal`` proves the bound in ``tests/formal/drop_report.sby`` on the RTL in ``rtl/``: the lane FIFO with its
+Gray pointer synchronizers, the core reset synchronizer, both lane reset synchronizers, the ring writer and the
+register port. Flops and synchronizers are modeled as in the lane FIFO proof (see Lane FIFO and lane reset
+proofs). The proof follows one freely chosen drop through ``drop_pending``, bit 33 of the next written entry,
+``held`` bit 33, ``overflow_set`` and the register port's sticky overflow register. It assumes what the interface
+states and what the count above gives:
 
-* ``rx_clk<n>`` and ``core_clk`` run throughout, and each ``rx_clk<n>`` period lasts 2 to 2.5 ``core_clk``
-  periods, in any order. This covers 2 ns against 0.941 ns and the bench's lane offsets of -25,000 to +30,000 ppm.
+* ``core_clk`` toggles at every solver step, so a synchronizer bit can resolve half a period late. Each
+  ``rx_clk<n>`` period lasts 2 to 2.5 ``core_clk`` periods, in any order, which covers 2 ns against 0.941 ns and
+  the bench's lane offsets of -25,000 to +30,000 ppm. Step 1 below takes any clocks.
+* Both resets start asserted, hold over four edges of both clocks and are never asserted again.
+* A drop is followed only once the read side runs and its lane clear is done, because that clear sets the same
+  four bits for an earlier drop. Step 1 proves that both hold from the fourth ``core_clk`` edge after both resets
+  end.
 * The lane offers a sample at every ``rx_clk<n>`` edge from the drop until the report.
 * The writer leaves a valid FIFO head unpopped for at most 18 ``core_clk`` cycles in a row. The writer pops
   whenever its input register and word queue hold at most one word, so a valid head waits only while the head word
   waits for its write, which the count above puts at 18 cycles when it needs a move.
-* Each reset is held over four edges of both clocks at the start. A later reset or lane clear ends the obligation,
-  because it discards the report and sets the same bits.
 
-The writer's word queue, head carrier, head position and move grants are cut and left free, since the whole writer
-did not converge: abc pdr proved the FIFO's own properties in 25 minutes but not the latency. The head-wait
-assumption stands for them. The proof has three steps, each assuming only what the steps before proved. Step 1
-(smtbmc z3, k-induction of depth 6, any clocks) shows the pointer and synchronizer order, where the report sits at
-each stage, that at most eight pops come before the flagged word's, and that the waiting cycles are at most 18 per
-pop plus the current wait. Step 2 (the same engine, with the interface's clocks) bounds the empty head to 11 cycles
-before the flagged word is written and 3 after. Step 3 (abc pdr with aigsmt z3) derives the bound from them, about
-nine head waits and 24 edges more. The same chain proves a bound of 188, while 187 was undecided after 10 minutes,
-and it still proves 200 with a head wait of 19. A head wait of 20 would need the writer's faster pops, which are not
-proved. A task with the bound at 16 fails with a 46-cycle
-counterexample in which the flagged word is popped at the 15th edge, and a search from reset with no lemmas reaches
-a drop and its report. The drop proof took 7 minutes 47 seconds at two threads, step 1 alone 7 minutes 10 seconds.
+The writer's word queue, head position and move grants are cut and left free, and the head-wait assumption stands
+for them. The register port is read without its own assertions, because the installed SystemVerilog reader
+rejects the ``$rose`` and ``$stable`` of one of them, and the FIFO's and the writer's own assertions are left out
+as in the lane reset proof. The proof has three steps, each assuming only what the steps before proved:
+
+* Step 1 (task ``step1``, smtbmc z3, k-induction of depth 6, any clocks) shows the order of the pointers and their
+  synchronized copies, where the report waits at each stage, that at most eight pops come before the flagged
+  word's, and that the waiting cycles are at most 18 per pop plus the current wait. It also shows what the resets
+  do: an edge of a clock inside the core reset clears that clock's side, and the two lane reset synchronizers show
+  the reset from their second edge inside it and its end only after it.
+* Step 2 (task ``step2``, the same engine, with the clocks above) times the crossings and bounds the cycles with an
+  empty head to 11 before the flagged word is written and 3 after.
+* Step 3 (task ``prove``, abc pdr with aigsmt z3) derives from both that the lane's four overflow bits are set by
+  ``core_clk`` edge 199 after the drop, so that an access that starts at edge 200 reads them.
+
+Two tasks search from reset with no lemmas and must fail: ``short``, with the bound at 16, and ``reach``, which
+must find a drop and its report. ``make formal`` at commit 5529397 ran the five tasks at three jobs on a shared
+machine, so the times are a guide only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 20 10 16 10
+
+   * - Task
+     - Engine
+     - Depth or bound
+     - Expected
+     - Result
+     - Time (s)
+   * - ``step1``
+     - smtbmc z3
+     - k-induction, depth 6
+     - pass
+     - pass
+     - 667
+   * - ``step2``
+     - smtbmc z3
+     - k-induction, depth 6
+     - pass
+     - pass
+     - 15
+   * - ``prove``
+     - abc pdr, aigsmt z3
+     - bound 200
+     - pass
+     - pass
+     - 8
+   * - ``short``
+     - smtbmc z3, no presat
+     - bound 16, depth 100
+     - fail
+     - fail at step 91
+     - 318
+   * - ``reach``
+     - smtbmc z3, no presat
+     - depth 100
+     - fail
+     - fail at step 87
+     - 104
+
+Later resets are left out of the proof. A core reset clears a waiting report with the FIFO, and the lane clear at
+the end of a lane reset sets the report's four bits itself. That a later reset therefore adds no case to the bound
+is an argument, not part of the proof.
 
 A drop that no later word follows has no bound: if ``rx_clk<n>`` stops with no lane reset, the flag waits for the
 next accepted word. Once the lane sends again, the same count holds from its first edge. The write side's copy of
@@ -1053,19 +1265,20 @@ The project's own checks cover what the testbench and the sign-off command do no
 ======================  ===========================  ========================================================
 Check                   Command                      What it covers
 ======================  ===========================  ========================================================
-lane FIFO clear proof   ``make formal``              ``tests/formal/lane_fifo.sby``, with synchronizers that
-                                                     may resolve late and a lane reset whose assertion each
-                                                     sampling element sees at its own edge. Neither side
-                                                     reads an entry written before a clear, and entries are
-                                                     read in order. It is
-                                                     proved with abc pdr in 7 min 20 s, and it fails on a copy
-                                                     whose write side the core reset does not clear and on a
-                                                     reset with no clock edge inside.
+lane FIFO proof         ``make formal``              ``tests/formal/lane_fifo.sby``: the FIFO's clear, its
+                                                     reads in write order through lane resets of any length,
+                                                     and the discard of every word from before a lane reset
+                                                     that holds three ``rx_clk<n>`` and then eight
+                                                     ``core_clk`` edges. Tasks with one ``core_clk`` edge
+                                                     fewer and with a core reset that holds no edge must fail.
+lane reset proof        ``make formal``              ``tests/formal/lane_reset.sby``: the lane reset reaches
+                                                     the ring writer only at ``core_clk`` edges, and the
+                                                     writer accepts each popped word once. Three tasks must
+                                                     fail on release 1.2.1's lane FIFO.
 drop report bound       ``make formal``              ``tests/formal/drop_report.sby``: the drop report's
                                                      200-cycle bound under the assumptions of Report latency,
                                                      in three steps. A task at a bound of 16 must fail and a
-                                                     search from reset must reach a drop and its report, and
-                                                     the target fails on any other outcome.
+                                                     search from reset must reach a drop and its report.
 four-state simulation   ``scripts/xsim.sh``          Icarus on the RTL or a netlist (``tests/xsim``), with
                                                      ``core_clk`` stopped in reset and then every reset held
                                                      8 ns. No control output is unknown after reset.
@@ -1096,6 +1309,21 @@ silent drop on the      ``eco/tests/``               ECO 1, at commit 851887a: t
 release RTL             ``release_rtl_drop.sh``      release 1.0's RTL, which must fail as a silent drop. It
                                                      fails itself when given the patched RTL.
 ======================  ===========================  ========================================================
+
+``make formal`` runs the three proofs at three jobs, lists each task's outcome and fails unless every task ends as
+its file expects, a pass or a failure. It is run by hand and is part of neither ``make ci`` nor ``make signoff``.
+At commit 5529397 its 18 tasks all ended as expected and the target exited 0, after 15 min 42 s on a shared
+machine. The results of each task are given under Lane FIFO and lane reset proofs and under Report latency. The
+proofs leave three points open:
+
+* The register port's assertions, among them the check that ``reg_rdata`` is stable when the ack flop rises, are
+  checked only in simulation, in every bench run. The drop report proof reads the port without them, because the
+  installed SystemVerilog reader rejects that check's ``$rose`` and ``$stable``.
+* The drop report's bound is proved only for drops after the first resets. That later resets add nothing is an
+  argument (see Report latency).
+* ``rd_valid`` is not gated by the core reset and can stay 1 until the first ``core_clk`` edge inside a core reset.
+  The ring writer does not pop then, because its pop includes the synchronized core reset. This rests on the RTL
+  and not on a proof.
 
 ``make ci`` runs the sign-off command's lock, design, bench, coverage and mutants checks beside the flow through
 placement, the placement gate, the floorplan check and ``signoff run --early``. Coverage has been in it since the
