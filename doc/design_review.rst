@@ -268,7 +268,8 @@ missing.
      - medium
      - The registers run stops ``core_clk`` for five lane cycles while every lane sends and every carrier reads
        every sample, until each lane's first stopped sample has fallen at every entry.
-     - ``test=registers``, in all three configurations. It catches mutant 17 of the second draw. Covered.
+     - ``test=registers``, which fails on such a mutant (*Release 1.2.1 verification*, Lane FIFO backlog). No
+       lane FIFO mutant survives either draw in the runs at commit 876d538. Covered.
    * - R27
      - ``reg_rdata`` and ``reg_ack`` were loaded at one ``core_clk`` edge, and each output is bounded to 940 ps on
        its own, so a ``reg_rdata`` bit could reach its pin after ``reg_ack``. A requester that latches

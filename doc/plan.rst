@@ -1329,36 +1329,37 @@ proofs leave three points open:
 placement, the placement gate, the floorplan check and ``signoff run --early``. Coverage has been in it since the
 RTL freeze.
 
-The first draw of mutants is caught 30 of 30 over all modules and 17 of 20 in control logic, within the limits.
-None of the three survivors changes what the ports show under this specification.
+Release 1.3 has one configuration, ``signoff/trb.toml`` on the RTL in ``rtl/`` and the bench in ``tb/``. The
+mutant and coverage figures below come from two runs of this command at commit 876d538, one for the first draw and
+one with ``--seed 2`` for the second::
+
+   signoff run signoff/trb.toml --only lock,design,bench,coverage,mutants -j 3
+
+That commit has the present RTL and an earlier bench, and the final sign-off run may renew the figures. Coverage is
+99.7% of lines and 99.5% of branches. Survivors are named by place as well as by number, because a draw's numbers
+move when the RTL changes.
+
+The first draw is caught 30 of 30 over all modules and 17 of 20 in control logic, within the limits. None of the
+three survivors changes what the ports show under this specification.
 
 ========  ================================  ==========================================================================
 Mutant    Change                            Why no run fails
 ========  ================================  ==========================================================================
 92        one lane always ahead of another  It only reorders bank writes between lanes, which the lane FIFOs absorb
           in the bank write arbitration     at the specified rates.
+          (``trb_ring_writer.sv`` line
+          266)
 98        the pending CTRL carrier          The bundled address is stable before ``reg_req`` rises, so it is
           reloaded while no request is      equivalent for any requester that keeps the handshake.
           seen
+          (``trb_reg_port.sv`` line 116)
 109       bank 1's write clock gate open    Only the SRAM's write pins change while no write is enabled.
           whenever out of reset
+          (``trb_sram_bank.sv`` line 36)
 ========  ================================  ==========================================================================
 
-A second draw (``--seed 2``) is caught 29 of 30 over all modules and 17 of 20 in control logic. Its survivors are
-named below by place, because a draw's numbers move when the RTL changes. Mutants 2 and 13 of that draw (a low
-product bit of the order-2 interpolator) were caught only once the overflow run gave carrier 15 a phase and samples
-that put a product one step below a rounding boundary, and mutant 11 (33 output credits for 34) only once the
-enable run drained a stalled output after an idle slot. Mutant 17 (lane 2's FIFO entry 0 also written with entry
-4, ``trb_lane_fifo.sv`` line 97) loses a word only while entry 0 is unread when entry 4 is written, so the FIFO
-must hold five words. No run held that many without dropping until release 1.2.1, and the drop phase's watched
-carriers read every second ring entry. The registers run's backlog phase now catches it, with carrier 10's 13th
-output one step off in I. No sequence at the ports inside the operating range (a step that the carrier wheel can
-serve, 0x1E1E2 or more) shows the rest.
-
-Both draws give the same result in all three configurations, on release 1.0's RTL and bench in
-``signoff/trb.toml`` and on the patched RTL and bench in ``signoff/trb_eco1.toml`` and ``signoff/trb_recovery.toml``:
-the first 30 of 30 and 17 of 20 with the three survivors above, and the second 29 of 30 and 17 of 20 with the four
-below. No mutant of either draw falls in the ECO's new logic.
+The second draw is caught 29 of 30 over all modules and 17 of 20 in control logic. No sequence at the ports inside
+the operating range (a step that the carrier wheel can serve, 0x1E1E2 or more) shows any of its four survivors.
 
 ========  ================================  ==========================================================================
 Mutant    Change                            Why no run fails
@@ -1369,17 +1370,30 @@ Mutant    Change                            Why no run fails
                                             to 0 and writes a stale or zero word there. Row 0 of bank 4 is word 4 of
                                             carrier 0, and after a core reset a read of that word waits until word
                                             6 is committed, so word 4 has been written again by then.
-94        the lane clear no longer blocks   The clear pulse comes one edge after the FIFO's read side leaves its
-          a popped sample                   clear, and in the edge before it the read pointer and the synchronized
-          (``trb_ring_writer.sv`` line      write pointer are both still zero. No sample is popped in that cycle, so
-          140, ``accept``)                  the input register is never valid while the clear pulse is high.
-97        carrier 8's mid-symbol history    After a core reset every carrier is disabled, and it issues only after a
+95        the lane clear no longer blocks   A lane reset of at least its minimum length leaves the FIFO empty when
+          a popped sample                   the read side leaves the reset, because every word from before it is
+          (``trb_ring_writer.sv`` line      discarded (the lane FIFO proof's stale task shows this for three
+          144, ``accept``)                  ``rx_clk<n>`` and eight ``core_clk`` edges). The first word after the
+                                            reset is written at the third ``rx_clk<n>`` edge after the release at
+                                            the earliest, and the read side sees it two ``core_clk`` edges later,
+                                            after the edge that raises the clear pulse, the third or fourth
+                                            ``core_clk`` edge after the release. No sample is popped at that edge,
+                                            so the input register is never valid while the clear pulse is high
+                                            inside the operating range.
+98        carrier 8's mid-symbol history    After a core reset every carrier is disabled, and it issues only after a
           ``h`` not cleared by the core     write of 1 to its CTRL. That write is a 0 to 1 change, and its clear
           reset                             zeroes ``h`` before the first issue, so the reset's own clear of ``h``
           (``trb_carrier_state.sv`` line    is never the one that counts.
           91)
-108       the wheel's move hold timers not  A timer left running holds moves off its carrier for at most five
+109       the wheel's move hold timers not  A timer left running holds moves off its carrier for at most five
           cleared by the core reset         cycles after the release. A core reset empties every ring, so the first
           (``trb_carrier_wheel.sv`` line    move, silent or overflow, needs at least 34 written words, which is far
           168)                              later.
 ========  ================================  ==========================================================================
+
+Three kinds of mutant show at the ports only under conditions that the bench sets up on purpose. A low product
+bit of the order-2 interpolator shows only where a product lies one step below a rounding boundary, which the
+overflow run gives carrier 15 by its phase and samples. Output credits of 33 for 34 show when a stalled output
+drains after an idle slot, as in the enable run. A lane FIFO entry written again while still unread, such as lane
+2's entry 0 written with entry 4, loses a word only while the FIFO holds five words, which the registers run's
+backlog phase brings about (*TRB design review*, R26).
