@@ -18,8 +18,11 @@ module trb_tb;
 
   // Minimum reset lengths in func
   localparam real CORE_RESET_NS = 8.0;
-  localparam real LANE_RESET_NS = 8.0;
+  localparam real LANE_RESET_NS = 16.0;
   localparam real FABRIC_RESET_NS = 5.0;
+
+  // Run a lane clock for eight whole cycles in a lane reset that starts with it stopped
+  localparam int RESET_RUN_CYCLES = 8;
 
   localparam real OFFSET_PPM [LANES] = '{-25000.0, 30000.0, 500.0, -1200.0};
   localparam real OFFSET_PHASE_NS [LANES] = '{0.13, 0.91, 1.37, 1.77};
@@ -209,6 +212,27 @@ module trb_tb;
 
   task automatic core_cycles(int count);
     repeat (count) @(posedge core_clk);
+  endtask
+
+  // Place a reset edge in one of several equal parts of the core_clk period, clear of the rising edge
+  localparam int RESET_PHASES = 8;
+  localparam real PHASE_MARGIN_NS = 0.01;
+
+  function automatic real core_phase();
+    real offset;
+    offset = $realtime - last_core_rise;
+    return offset - core_period * $floor(offset / core_period);
+  endfunction
+
+  task automatic core_phase_delay(int part, real earliest);
+    real step;
+    real target;
+    real phase;
+    step = core_period / RESET_PHASES;
+    target = part * step + random_real(PHASE_MARGIN_NS, step - PHASE_MARGIN_NS);
+    #(earliest);
+    phase = core_phase();
+    #(target >= phase ? target - phase : target - phase + core_period);
   endtask
 
   real fabric_period = 1.25;
@@ -549,9 +573,13 @@ module trb_tb;
 
   // Output scoreboard
 
+  // A hypothesis maps ring position p to the carrier's sample p + below under gap and p + above from it on
   typedef struct packed {
     carrier_t   state;
     logic       applied;
+    int         gap;
+    int         below;
+    int         above;
   } hypothesis_t;
 
   int check_mode [CARRIERS];
@@ -576,6 +604,7 @@ module trb_tb;
   bit expect_symbol [CARRIERS];
   bit segment_start [CARRIERS];
   int segment_minimum [CARRIERS];
+  bit segment_exact [CARRIERS];
   int jumps_allowed [CARRIERS];
   int jump_limit [CARRIERS];
   int jump_count [CARRIERS];
@@ -617,11 +646,17 @@ module trb_tb;
     end
   endfunction
 
+  function automatic int ring_sample_index(hypothesis_t hypothesis, int position);
+    return position + (position < hypothesis.gap ? hypothesis.below : hypothesis.above);
+  endfunction
+
   function automatic logic [33:0] hypothesis_issue(inout hypothesis_t hypothesis, input int carrier);
     int m;
     m = int'(hypothesis.state.phase >> 16);
-    return carrier_issue(hypothesis.state, sample_at(carrier, m - 1), sample_at(carrier, m),
-                         sample_at(carrier, m + 1), sample_at(carrier, m + 2), farrow_order);
+    return carrier_issue(hypothesis.state, sample_at(carrier, ring_sample_index(hypothesis, m - 1)),
+                         sample_at(carrier, ring_sample_index(hypothesis, m)),
+                         sample_at(carrier, ring_sample_index(hypothesis, m + 1)),
+                         sample_at(carrier, ring_sample_index(hypothesis, m + 2)), farrow_order);
   endfunction
 
   function automatic void apply_field(inout carrier_t state, input int field, input int value);
@@ -734,6 +769,14 @@ module trb_tb;
                      beat_text(first_beat[32], first_beat[31:0]), beat_text(symbol, data)));
     end
 
+    // Keep one offset once the window has passed a gap
+    foreach (survivors[i]) begin
+      if (int'(survivors[i].state.phase >> 16) - 1 >= survivors[i].gap) begin
+        survivors[i].below = survivors[i].above;
+        survivors[i].gap = 0;
+      end
+    end
+
     // Drop the hypotheses in which the write would land too late
     if (pending_write[carrier] && pending_last[carrier] >= 0 && index >= pending_last[carrier]) begin
       hypotheses[carrier].delete();
@@ -785,6 +828,10 @@ module trb_tb;
     end
     expect_symbol[carrier] = !symbol;
     if (segment_start[carrier]) begin
+      if (segment_exact[carrier] && decoded_index != segment_minimum[carrier]) begin
+        fail($sformatf("carrier %0d: first output after the resets is sample %0d, expected %0d, the third that its lane accepted after the release",
+                       carrier, decoded_index, segment_minimum[carrier]));
+      end
       if (decoded_index < segment_minimum[carrier]) begin
         fail($sformatf("carrier %0d: sample %0d from before the reset was output after it", carrier, decoded_index));
       end
@@ -817,6 +864,7 @@ module trb_tb;
   localparam int COUNT_DROPS = 1;
   localparam int COUNT_SETTLE = 2;
   localparam int COUNT_ANY = 3;
+  localparam int COUNT_RESTART = 4;
 
   int count_state [CARRIERS];
   int count_last [CARRIERS];
@@ -824,6 +872,7 @@ module trb_tb;
   int count_clean [CARRIERS];
   int count_beats [CARRIERS];
   int count_small [CARRIERS];
+  int count_parity [CARRIERS];
   logic [31:0] count_on_time [CARRIERS];
   logic [31:0] count_mid [CARRIERS];
   int drop_shown = 0;
@@ -867,6 +916,27 @@ module trb_tb;
     own = origin == carrier;
     seen = $sformatf("carrier %0d output %0d, lane sample %0d of carrier %0d after lane sample %0d", carrier,
                      segment_count[carrier], count, origin, count_last[carrier]);
+
+    // Across a lane reset, expect own samples in order up to one jump, to the first sample after the release in
+    // the half of a ring word that the carrier reads. Its instant keeps its parity at RATE 0x20000 without moves.
+    if (count_state[carrier] == COUNT_RESTART) begin
+      bound = -1;
+      if (first_after_release[carrier] >= 0) bound = 4 * (first_after_release[carrier] + count_parity[carrier]) + carrier / 4;
+      if (!own) fail($sformatf("%s, a sample of another carrier across the lane reset", seen));
+      if (count_last[carrier] >= 0 && count == count_last[carrier] + 8) begin
+        count_clean[carrier]++;
+      end else if (count_last[carrier] < 0 && count < count_from[carrier]) begin
+        count_clean[carrier]++;
+      end else if (count == bound) begin
+        count_state[carrier] = COUNT_STRICT;
+        count_clean[carrier] = 0;
+      end else begin
+        fail($sformatf("%s, expected the carrier's next lane sample or %0d, the first after the release in its half of a ring word (a created, repeated or misplaced sample)",
+                       seen, bound));
+      end
+      count_last[carrier] = count;
+      return;
+    end
 
     // Settle on the first own sample from the lane's restart on
     if (count_state[carrier] == COUNT_SETTLE) begin
@@ -1226,7 +1296,9 @@ module trb_tb;
     for (int lane = 0; lane < LANES; lane++) rx_rst_n[lane] = 1'b0;
     #(asserted + FABRIC_RESET_NS - $realtime);
     fabric_rst_n = 1'b1;
-    #(asserted + CORE_RESET_NS - $realtime);
+
+    // Release the core with the lanes, since a lane reset that ends after the core's sets overflow bits
+    #(asserted + LANE_RESET_NS - $realtime);
     for (int lane = 0; lane < LANES; lane++) rx_rst_n[lane] = 1'b1;
     core_rst_n = 1'b1;
     core_cycles(8);
@@ -1306,6 +1378,7 @@ module trb_tb;
     check_mode[carrier] = CHECK_STRUCTURE;
     segment_start[carrier] = 1;
     segment_minimum[carrier] = minimum;
+    segment_exact[carrier] = 0;
     expect_symbol[carrier] = 1;
     segment_count[carrier] = 0;
   endfunction
@@ -1743,21 +1816,159 @@ module trb_tb;
     wait_outputs_each(8, 2000.0);
   endtask
 
+  // Lane resets with every ring sample predicted. At RATE 0x28000 mu alternates between 0 and one half, so every
+  // sample in a ring changes an output. A lane reset leaves a gap in each of the lane's rings, from the word after
+  // the last one written before the reset to the first sample accepted after it, and the predictor tries every
+  // word at which the gap can start, from GAP_EARLIEST samples before the assertion to GAP_LATEST after it.
+  localparam int GAP_RATE = 32'h28000;
+  localparam int GAP_EARLIEST = 10;
+  localparam int GAP_LATEST = 3;
+  localparam real GAP_TIMEOUT_NS = 3000.0;
+
+  task automatic open_reset_gaps(int lane, int sent_at_assert [CARRIERS]);
+    hypothesis_t known [$];
+    hypothesis_t branch;
+    int carrier;
+    int first;
+    int last;
+    for (int k = 0; k < 4; k++) begin
+      carrier = lane + 4 * k;
+      if (first_after_release[carrier] < 0) fail($sformatf("carrier %0d took no sample after the lane reset", carrier));
+      known = hypotheses[carrier];
+      hypotheses[carrier].delete();
+      foreach (known[i]) begin
+        if (known[i].gap != 0) fail($sformatf("carrier %0d: the gap of its last lane reset is still open", carrier));
+        first = sent_at_assert[carrier] - GAP_EARLIEST - known[i].above + 1;
+        last = sent_at_assert[carrier] + GAP_LATEST - known[i].above + 1;
+        for (int position = first + (first & 1); position <= last; position += 2) begin
+          branch = known[i];
+          branch.gap = position;
+          branch.below = known[i].above;
+          branch.above = first_after_release[carrier] - position;
+          hypotheses[carrier].push_back(branch);
+        end
+      end
+    end
+  endtask
+
+  // Wait until the outputs leave one gap for each of the lane's carriers, and the window has passed it
+  task automatic wait_gaps_closed(int lane);
+    realtime limit;
+    bit open;
+    limit = $realtime + GAP_TIMEOUT_NS;
+    do begin
+      #(20.0);
+      open = 0;
+      for (int k = 0; k < 4; k++) begin
+        if (hypotheses[lane + 4 * k].size() != 1) open = 1;
+        foreach (hypotheses[lane + 4 * k][i]) if (hypotheses[lane + 4 * k][i].gap != 0) open = 1;
+      end
+      if (open && $realtime > limit) begin
+        fail($sformatf("lane %0d: the outputs left %0d, %0d, %0d and %0d places for the reset's gap after %0.0f ns", lane,
+                       hypotheses[lane].size(), hypotheses[lane + 4].size(), hypotheses[lane + 8].size(),
+                       hypotheses[lane + 12].size(), GAP_TIMEOUT_NS));
+      end
+    end while (open);
+  endtask
+
+  // Reset each lane with the fall in every part of the core_clk period, once with the lane clock running and
+  // once with it stopped. A reset that starts with the clock stopped runs it for the minimum, eight whole
+  // cycles, and ends between two edges.
+  task automatic predicted_lane_resets();
+    int sent_at_assert [CARRIERS];
+    bit stopped;
+    real phase;
+    logic [15:0] mask;
+
+    // Start every carrier in an empty ring, predicted from m = 2
+    source_kind = SOURCE_RAMP;
+    for (int c = 0; c < CARRIERS; c++) begin
+      register_write(ADDR_RATE + 7'(c), 32'(GAP_RATE));
+      rate_now[c] = GAP_RATE;
+      start_prediction(c, 2);
+    end
+    for (int c = 0; c < CARRIERS; c++) register_write(ADDR_CTRL + 7'(c), 32'h1);
+    start_streams();
+    wait_outputs_each(6, 3000.0);
+    progress($sformatf("every carrier at RATE %05h, each output predicted", GAP_RATE));
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      mask = 16'h1111 << lane;
+      for (int trial = 0; trial < 2 * RESET_PHASES; trial++) begin
+        stopped = trial % 2;
+        fail_context = $sformatf("lane %0d reset %0d with every sample predicted, its clock running", lane, trial);
+        if (stopped) fail_context = $sformatf("lane %0d reset %0d with every sample predicted, its clock stopped", lane, trial);
+        @(posedge rx_clk[lane]);
+        if (stopped) begin
+          lane_held[lane] = 1;
+          #(2.0 * lane_period[lane]);
+        end
+        core_phase_delay(trial / 2, random_real(0.05, 0.9));
+        phase = core_phase();
+        sent_at_assert = sent;
+        rx_rst_n[lane] = 1'b0;
+        if (stopped) begin
+          #(random_real(5.0, 20.0));
+          lane_held[lane] = 0;
+          @(posedge rx_clk[lane]);
+          repeat (RESET_RUN_CYCLES) @(posedge rx_clk[lane]);
+          #(lane_period[lane] / 2.0);
+        end else begin
+          #(LANE_RESET_NS);
+        end
+        watch_lane_release(lane);
+        rx_rst_n[lane] = 1'b1;
+
+        // Open the gaps once the first sample of every carrier after the release is known
+        wait (!lane_release_watch[lane]);
+        open_reset_gaps(lane, sent_at_assert);
+        wait_gaps_closed(lane);
+        register_expect(ADDR_OVERFLOW_ALL, {16'h0, mask}, $sformatf("lane %0d reset sets exactly its carriers' overflow bits", lane));
+        register_write(ADDR_OVERFLOW_ALL, 32'hFFFF);
+      end
+      fail_context = "";
+      progress($sformatf("lane %0d reset %0d times with every sample predicted, the fall in all %0d parts of the core_clk period with the clock running and stopped",
+                         lane, 2 * RESET_PHASES, RESET_PHASES));
+    end
+
+    // Go on at RATE 0x20000 for the structure checks. Wait for the silent moves of the disabled carriers, which
+    // put every window at an even instant with mu 0, 33 words behind the writer.
+    for (int c = 0; c < CARRIERS; c++) begin
+      register_write(ADDR_CTRL + 7'(c), 32'h0);
+      check_mode[c] = CHECK_NONE;
+    end
+    for (int c = 0; c < CARRIERS; c++) register_write(ADDR_RATE + 7'(c), 32'h20000);
+    #(700.0);
+  endtask
+
+  localparam int LANE_RESET_TRIALS = 4;
+  localparam real RESTART_TIMEOUT_NS = 3000.0;
+
   task automatic run_lane_reset();
     int sent_at_assert [CARRIERS];
     int frame_edge;
+    real phase;
+    real earliest_phase;
+    real latest_phase;
+    realtime limit;
     logic [15:0] mask;
+    predicted_lane_resets();
     start_ramp_traffic();
     for (int lane = 0; lane < LANES; lane++) begin
-      for (int phase = 0; phase < 4; phase++) begin
+      earliest_phase = core_period;
+      latest_phase = 0.0;
+      for (int trial = 0; trial < LANE_RESET_TRIALS; trial++) begin
 
-        // Assert at each carrier of the rotation in turn. The reset lasts four whole lane cycles, so the
-        // rotation stands where it stood at the assertion, and the next frame after the release falls on
-        // each of the first four edges in turn.
-        frame_edge = 1 + (phase + lane) % 4;
+        // Assert at each carrier of the rotation in turn, each lane at other core_clk phases. The reset lasts
+        // eight whole lane cycles, so the rotation stands where it stood at the assertion, and the next frame
+        // after the release falls on each of the first four edges in turn.
+        frame_edge = 1 + (trial + lane) % 4;
         @(posedge rx_clk[lane]);
         while ((lane_position[lane] + 3 + frame_edge) % 4 != 0) @(posedge rx_clk[lane]);
-        #(random_real(0.05, 1.9));
+        core_phase_delay((2 * trial + lane) % RESET_PHASES, random_real(0.05, 0.9));
+        phase = core_phase();
+        if (phase < earliest_phase) earliest_phase = phase;
+        if (phase > latest_phase) latest_phase = phase;
         sent_at_assert = sent;
         rx_rst_n[lane] = 1'b0;
         #(LANE_RESET_NS);
@@ -1770,20 +1981,26 @@ module trb_tb;
           jump_limit[carrier] = sent[carrier] - sent_at_assert[carrier] + 6;
           release_check[carrier] = 1;
         end
-        wait_outputs_each(6, 3000.0);
+
+        // Wait for the jump, since each window trails the writer by 33 words after the enable
+        limit = $realtime + RESTART_TIMEOUT_NS;
         for (int k = 0; k < 4; k++) begin
+          while (release_check[lane + 4 * k] && $realtime < limit) #(20.0);
           if (release_check[lane + 4 * k]) fail($sformatf("carrier %0d did not restart after the reset", lane + 4 * k));
         end
+        wait_outputs_each(2, 3000.0);
         mask = 16'h1111 << lane;
         register_expect(ADDR_OVERFLOW_ALL, {16'h0, mask}, $sformatf("lane %0d reset sets exactly its carriers' overflow bits", lane));
         register_write(ADDR_OVERFLOW_ALL, 32'hFFFF);
         for (int k = 0; k < 4; k++) jumps_allowed[lane + 4 * k] = 0;
       end
-      progress($sformatf("lane %0d reset at every carrier of its rotation", lane));
+      progress($sformatf("lane %0d reset at every carrier of its rotation, falls %0.3f to %0.3f ns after a core_clk edge",
+                         lane, earliest_phase, latest_phase));
     end
     for (int carrier = 0; carrier < CARRIERS; carrier++) begin
-      if (jump_count[carrier] != 4) begin
-        fail($sformatf("carrier %0d lost samples at %0d of its 4 lane resets", carrier, jump_count[carrier]));
+      if (jump_count[carrier] != LANE_RESET_TRIALS) begin
+        fail($sformatf("carrier %0d lost samples at %0d of its %0d lane resets", carrier, jump_count[carrier],
+                       LANE_RESET_TRIALS));
       end
     end
     register_expect(ADDR_OVERFLOW_ALL, 32'h0, "no overflow without lane resets");
@@ -1899,10 +2116,11 @@ module trb_tb;
     register_expect(ADDR_OVERFLOW_ALL, 32'h0, "no overflow after core resets");
   endtask
 
-  // Assert every reset at once at its minimum length
+  // Assert every reset at once, each at its minimum length
   task automatic run_all_resets();
-    int at_assert [CARRIERS];
     realtime asserted;
+    real lane_offset;
+    real phase;
     start_ramp_traffic();
     for (int i = 0; i < 16; i++) begin
 
@@ -1919,11 +2137,13 @@ module trb_tb;
       join_none
       #(random_real(100.0, 300.0));
 
-      // Assert at a swept offset from a lane 0 word
+      // Assert at a swept offset from a lane 0 word, then on to a swept core_clk phase
       wait (lane_position[0] == 1);
       @(posedge rx_clk[0]);
-      #(0.35 * i + 0.05);
-      at_assert = sent;
+      lane_offset = $realtime;
+      core_phase_delay(i % RESET_PHASES, 0.35 * i + 0.05);
+      lane_offset = $realtime - lane_offset;
+      phase = core_phase();
       for (int carrier = 0; carrier < CARRIERS; carrier++) check_mode[carrier] = CHECK_NONE;
       asserted = $realtime;
       core_rst_n = 1'b0;
@@ -1932,20 +2152,33 @@ module trb_tb;
       #(FABRIC_RESET_NS);
       fabric_rst_n = 1'b1;
       #(asserted + CORE_RESET_NS - $realtime);
-      for (int lane = 0; lane < LANES; lane++) rx_rst_n[lane] = 1'b1;
       core_rst_n = 1'b1;
       ready_mode = 0;
+      #(asserted + LANE_RESET_NS - $realtime);
+      for (int lane = 0; lane < LANES; lane++) begin
+        watch_lane_release(lane);
+        rx_rst_n[lane] = 1'b1;
+      end
       while (register_busy) @(register_busy);
 
-      // Check the reset state and restart
+      // Check the reset state, and the lane clears that followed the core's release
       register_expect(ADDR_ID, ID_VALUE, "ID after all resets");
       register_expect(ADDR_CTRL + 7'(i), 32'h0, "CTRL after all resets");
       register_expect(ADDR_RATE + 7'(15 - i), 32'h20000, "RATE after all resets");
+      register_expect(ADDR_OVERFLOW_ALL, 32'hFFFF, "every lane cleared after the core reset ended");
       register_write(ADDR_OVERFLOW_ALL, 32'hFFFF);
-      for (int carrier = 0; carrier < CARRIERS; carrier++) start_structure(carrier, at_assert[carrier]);
+
+      // Restart in empty rings, expecting each carrier's first output at m = 2, the third sample that its lane
+      // accepted after the release
+      for (int carrier = 0; carrier < CARRIERS; carrier++) begin
+        if (first_after_release[carrier] < 0) fail($sformatf("carrier %0d took no sample after the lane reset", carrier));
+        start_structure(carrier, first_after_release[carrier] + 2);
+        segment_exact[carrier] = 1;
+      end
       for (int carrier = 0; carrier < CARRIERS; carrier++) register_write(ADDR_CTRL + 7'(carrier), 32'h1);
       wait_outputs_each(6, 3000.0);
-      progress($sformatf("all resets at offset %0.2f ns from a lane 0 edge", 0.35 * i));
+      progress($sformatf("all resets %0.2f ns after a lane 0 word's edge, %0.3f ns after a core_clk edge", lane_offset,
+                         phase));
     end
     register_expect(ADDR_OVERFLOW_ALL, 32'h0, "no overflow after the resets settle");
   endtask
@@ -2217,6 +2450,7 @@ module trb_tb;
     end
     if (m - 2 < count_first[carrier]) fail($sformatf("carrier %0d still reads samples from before the counted ones", carrier));
     count_last[carrier] = 4 * (m - 2) + carrier / 4;
+    count_parity[carrier] = m & 1;
     expect_symbol[carrier] = known[0].state.on_time;
     search_start[carrier] = 0;
     count_state[carrier] = COUNT_STRICT;
@@ -2434,8 +2668,7 @@ module trb_tb;
   localparam int REPORT_BOUND_CYCLES = 200;
   localparam int REPORT_POLL_CYCLES = 10;
   localparam int STALE_WATCH_CYCLES = 400;
-  localparam int RESET_RUN_CYCLES = 4;
-  localparam int RESET_READ_CYCLES = 40;
+  localparam int RESET_READ_CYCLES = 12;
   localparam real LANE_CLEAR_NS = 30.0;
   localparam real CLEAN_TIMEOUT_NS = 2000.0;
 
@@ -2581,35 +2814,58 @@ module trb_tb;
     read_at_edge(ADDR_OVERFLOW_ALL, core_edges + 2 * REPORT_BOUND_CYCLES, data);
     if (data !== 32'h0) fail($sformatf("OVERFLOW_ALL %h after the report was cleared, with no drop since", data));
 
-    // Drop again and reset the lane during the stop
+    // Drop again and reset the lane during the stop, with the fall at each core_clk phase in turn
+    for (int trial = 0; trial < RESET_PHASES; trial++) begin
+      fail_context = $sformatf("lane %0d reset %0d with its clock stopped after a drop", DROP_LANE, trial);
+      reset_lane_in_stop(trial);
+    end
+    fail_context = "";
+  endtask
+
+  task automatic reset_lane_in_stop(int trial);
+    logic [31:0] data;
+    longint restarted;
+    longint held_edges;
+    real phase;
+    int quiet_cycles;
+    realtime limit;
+
+    // Drop and stop the lane clock, then assert the reset at the trial's core_clk phase
     drop_then_stop_lane(restarted, held_edges);
     read_at_edge(ADDR_OVERFLOW_ALL, restarted + STOP_POLL_CYCLES, data);
     if (data !== 32'h0) fail($sformatf("OVERFLOW_ALL %h with rx_clk%0d stopped after a drop", data, DROP_LANE));
+    core_phase_delay(trial, 0.0);
+    phase = core_phase();
+    foreach (DROP_WATCHED[k]) count_state[DROP_WATCHED[k]] = COUNT_RESTART;
     rx_rst_n[DROP_LANE] = 1'b0;
-    expect_quiet_stop(core_edges, LANE_STOP_CYCLES, held_edges, "in a lane reset after a drop");
-    progress($sformatf("nothing reported over %0d core_clk cycles of lane %0d reset with its clock stopped after a drop",
-                       LANE_STOP_CYCLES, DROP_LANE));
+    quiet_cycles = trial == 0 ? LANE_STOP_CYCLES : 2 * STOP_POLL_CYCLES;
+    expect_quiet_stop(core_edges, quiet_cycles, held_edges, "in a lane reset after a drop");
 
-    // Run the lane clock in the reset and expect no report
+    // Run the lane clock for the minimum in the reset, eight whole cycles, and expect no report on the way
     reset_lane_edges = 0;
     lane_held[DROP_LANE] = 0;
     @(posedge rx_clk[DROP_LANE]);
-    read_at_edge(ADDR_OVERFLOW_ALL, core_edges + RESET_READ_CYCLES, data);
+    fork
+      read_at_edge(ADDR_OVERFLOW_ALL, core_edges + RESET_READ_CYCLES, data);
+      begin
+
+        // Release between two edges, and stop the clock again, so that a report kept across the reset would
+        // land only after the bits are cleared
+        repeat (RESET_RUN_CYCLES) @(posedge rx_clk[DROP_LANE]);
+        #(lane_period[DROP_LANE] / 2.0);
+        if (reset_lane_edges != RESET_RUN_CYCLES + 1) begin
+          fail($sformatf("precondition: rx_clk%0d rose %0d times in the lane reset, expected %0d", DROP_LANE,
+                         reset_lane_edges, RESET_RUN_CYCLES + 1));
+        end
+        watch_lane_release(DROP_LANE);
+        rx_rst_n[DROP_LANE] = 1'b1;
+        lane_held[DROP_LANE] = 1;
+      end
+    join
     if (data !== 32'h0) begin
       fail($sformatf("OVERFLOW_ALL %h with rx_clk%0d running in the lane reset, expected nothing before the reset ends",
                      data, DROP_LANE));
     end
-
-    // Release between two edges after at least four whole cycles, and stop the clock again, so that a report
-    // kept across the reset would land only after the bits are cleared
-    @(posedge rx_clk[DROP_LANE]);
-    #(lane_period[DROP_LANE] / 2.0);
-    if (reset_lane_edges < RESET_RUN_CYCLES + 1) begin
-      fail($sformatf("precondition: rx_clk%0d rose %0d times in the lane reset, fewer than four whole cycles", DROP_LANE,
-                     reset_lane_edges));
-    end
-    rx_rst_n[DROP_LANE] = 1'b1;
-    lane_held[DROP_LANE] = 1;
 
     // Expect the lane clear's bits, then clear them
     #(LANE_CLEAR_NS);
@@ -2618,11 +2874,7 @@ module trb_tb;
     register_expect(ADDR_OVERFLOW_ALL, 32'h0, "lane clear's bits cleared with the lane clock stopped");
 
     // Restart the lane and expect no stale report
-    foreach (DROP_WATCHED[k]) begin
-      count_state[DROP_WATCHED[k]] = COUNT_SETTLE;
-      count_last[DROP_WATCHED[k]] = -1;
-      count_from[DROP_WATCHED[k]] = 4 * sent[DROP_WATCHED[k]] + DROP_WATCHED[k] / 4;
-    end
+    foreach (DROP_WATCHED[k]) count_from[DROP_WATCHED[k]] = 4 * sent[DROP_WATCHED[k]] + DROP_WATCHED[k] / 4;
     lane_held[DROP_LANE] = 0;
     @(posedge rx_clk[DROP_LANE]);
     restarted = core_edges;
@@ -2634,7 +2886,7 @@ module trb_tb;
       end
     end
 
-    // Expect the watched carriers strict again
+    // Expect the watched carriers strict again from the first sample accepted after the release
     limit = $realtime + CLEAN_TIMEOUT_NS;
     foreach (DROP_WATCHED[k]) begin
       while (count_state[DROP_WATCHED[k]] != COUNT_STRICT || count_clean[DROP_WATCHED[k]] < DROP_CLEAN_OUTPUTS) begin
@@ -2645,8 +2897,8 @@ module trb_tb;
         #(20.0);
       end
     end
-    progress($sformatf("lane %0d reset during the stop cleared the report with the FIFO, its carriers undisturbed since",
-                       DROP_LANE));
+    progress($sformatf("lane %0d reset %0d with its clock stopped after a drop, falling %0.3f ns after a core_clk edge, nothing reported over %0d cycles, the report cleared with the FIFO and its carriers undisturbed",
+                       DROP_LANE, trial, phase, quiet_cycles));
   endtask
 
   // Enable and disable carriers in mid-traffic
@@ -3060,7 +3312,8 @@ module trb_tb;
     case (test_name)
       "workload": watchdog_ns = 40000.0;
       "pipeline_writes", "lane_clocks", "loop_lock": watchdog_ns = 20000.0;
-      "overflow": watchdog_ns = 44000.0;
+      "overflow": watchdog_ns = 60000.0;
+      "lane_reset": watchdog_ns = 25000.0;
       "enable": watchdog_ns = 40000.0;
       default: watchdog_ns = 15000.0;
     endcase
