@@ -2524,16 +2524,18 @@ module trb_tb;
     realtime asserted;
     realtime restarted;
 
-    // Switch every lane to counted samples
+    // Switch every lane to counted samples. Carriers 12 and 13 still overflow at their low rates until they are
+    // disabled, so they may move until then.
     for (int c = 0; c < CARRIERS; c++) begin
       count_first[c] = sent[c];
-      allow_moves[c] = 0;
+      allow_moves[c] = c == 12 || c == 13;
     end
-    progress("lanes switched to counted samples, no carrier may move");
+    progress("lanes switched to counted samples, no carrier may move but 12 and 13 until disabled");
 
     // Bring carriers 12 and 13 in range without gains, through an enable, which alone clears the integrator
     for (int c = 12; c <= 13; c++) begin
       register_write(ADDR_CTRL + 7'(c), 32'h0);
+      allow_moves[c] = 0;
       register_write(ADDR_KP + 7'(c), 32'h0);
       register_write(ADDR_KI + 7'(c), 32'h0);
       register_write(ADDR_RATE + 7'(c), 32'h20000);
