@@ -65,9 +65,9 @@ reason = "each lane FIFO's Gray-coded pointers cross through two-flop synchroniz
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_lane[*].u_fifo.rd_bin[3]", "g_lane[*].u_fifo.wr_bin[3]"]
+from = ["g_lane[*].u_fifo.rd_bin[3]"]
 modes = ["func"]
-reason = "bit 3 of a Gray pointer equals bit 3 of its binary count, and synthesis merges the two registers under either name, so the Gray bit can leave from the binary register"
+reason = "bit 3 of the read pointer's Gray code equals bit 3 of its binary count, and synthesis merges the two registers under the binary name, so that Gray bit leaves from rd_bin[3]"
 
 [[crossing]]
 scheme = "qualified"
