@@ -770,8 +770,10 @@ Scan
 ====
 
 Every functional flop is a scan flop, except the first stage of each data synchronizer and both flops of each
-reset synchronizer, which need an asynchronous reset that no scan flop has. That makes 61 plain flops, and all the
-others become scan flops. Chains never mix clock domains.
+reset synchronizer, which need an asynchronous reset that no scan flop has. That makes 45 plain flops: the four of
+the core and fabric reset synchronizers, the eight of the lane FIFOs' write-side clears, the 32 first stages of the
+pointer synchronizers and the request synchronizer's first stage. The lane reset and fabric run synchronizers have
+no asynchronous reset, so their flops are scan flops. Chains never mix clock domains.
 
 .. list-table::
    :header-rows: 1
@@ -785,18 +787,18 @@ others become scan flops. Chains never mix clock domains.
    * - 0 to 3
      - ``rx_clk<n>``
      - lane n's 17 falling-edge and 17 rising-edge capture flops, then the rest of the lane
-     - 310
-     - hold-fixed pass
+     - 321
+     - release 1.3
    * - 4
      - ``fabric_clk``
      - both feedthrough stages, up the west column and down the east
-     - 544
-     - hold-fixed pass
+     - 546
+     - release 1.3
    * - 5 to 15
      - ``core_clk``
      - the core, cut from west to east into 11 slabs of equal count
-     - 911 or 912
-     - hold-fixed pass
+     - 912 or 913
+     - release 1.3
 
 ASAP7's scan flop has only a QN output, so every stage of a chain inverts, and a chain of odd length delivers its
 input pattern inverted. The project inserts scan with its own scripts, because ``scan_replace`` fails on ASAP7.
@@ -812,12 +814,9 @@ the lane. A rising-edge flop that fed a falling-edge one would pass its bit on i
 chain one shift short. In this order each change of edge is a half-cycle hop inside the capture fence, no lockup
 latch is needed, and every chain shifts a pattern through in as many clocks as it has flops.
 
-Since ECO 1, the 40 flops of the drop report are scan flops too. Each goes into the chain of its sibling, the flop
-beside which it sits on the same clock leaf, just ahead of it: ``word[32]`` of the same entry, ``held[32]`` of the
-same lane and, for ``drop_pending``, the lane's ``wr_gray[0]``. Every sibling is a rising-edge flop inside its
-chain, so no flop changes edge order and no chain end moves. The lane chains grow from 310 to 319 flops and now
-deliver their pattern inverted, and chains 5, 7, 10 and 14 grow by one. ``build/eco1/scan_chains.json`` holds the
-new order, and the finish stage traces it through the ECO layout.
+The 40 flops of the drop report are stitched with the rest of their domains. The lane chains, of 321 flops, and
+the core chains of 913 deliver their pattern inverted. ECO 1's layout of release 1.1 placed those flops into the
+chains of their siblings instead, as its stages at commit 851887a still do.
 
 ``scan_en`` drives the scan enable of every scan flop and the test enable of every clock gate. The placement stage
 keeps it out of the placer's timing, removes the repair buffers that the placer strings along it, and builds its own
