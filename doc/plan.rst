@@ -612,8 +612,9 @@ Loads count the pins' capacitance and 0.17 fF per um of estimated M5 wire. Every
 legalized first, and the branches are built on the legalized positions, because legalizing the dense feedthrough
 columns moved clock gate copies up to 20 um, across a bank, away from a branch that had been built for them. A
 driver whose loads lie on both sides of a bank moves out of the bank row to its nearer edge, because its net would
-otherwise cross the bank, where M4 is blocked and M6 carries the feedthrough. Clock nets are estimated with M5 wire
-RC and routed on M4 to M7.
+otherwise cross the bank, where M4 is blocked and M6 carries the feedthrough. Such a driver can then lie far from
+the loads on its other side, so a branch group of more than two whose driver moves is split until every load is
+within 35 um of it. Clock nets are estimated with M5 wire RC and routed on M4 to M7.
 
 Each lane's clock gate, which stops the capture flops during the lane's reset, is taken off the lane's tree. It is
 upsized to an ``ICGx8DC``, placed under the lane's clock pin at the north edge of the core, and drives the lane's

@@ -268,3 +268,30 @@ that the stage does not give.
      - 0
      - 9,381
      - Release 1.2
+   * - release 1.3, first run (files of 9fcc4e7, working build)
+     - global route; stopped in detailed routing when the feedthrough's mend changed the RTL
+     - 0.0
+     - 0
+     - 0.0
+     - 0
+     - --
+     - 9,791
+     - Release 1.3
+   * - release 1.3, second run (files of bffc3e1, from synthesis, working build)
+     - GDS and sign-off, SIGNOFF FAIL (crossings, record); own clock report failed (103.2 ps tree pin slew at SS)
+     - +20.9
+     - 0
+     - +0.7
+     - 0
+     - 0
+     - 9,781
+     - Release 1.3
+   * - release 1.3, third run (files of ea53e78, from the tree stage, working build)
+     - GDS and sign-off at abb4521, SIGNOFF FAIL (crossings, record); own clock report failed (62.8 ps at one pin)
+     - +6.7
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 9,797
+     - Release 1.3

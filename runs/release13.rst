@@ -1,0 +1,110 @@
+Release 1.3
+===========
+
+Release 1.3 mends two faults of release 1.2.1's RTL that no zero-delay simulation showed, and one more that the
+review of the mends found. ECO 1's patches are merged into ``rtl/``, ``tb/`` and ``model/``, and the layout is a
+new run of the flow from that RTL, so release 1.2's power and area recovery is not part of it. The ECO 1 and
+recovery stages stay in ``eco/`` and run at commit 851887a.
+
+Register data behind the acknowledge
+------------------------------------
+
+At the edge that started an access, ``trb_reg_port`` loaded the 32 ``reg_rdata`` flops (on the clock gate
+``u_rdata_gate``) and set the ack flop. Both outputs are bounded on their own, ``set_max_delay 940
+-ignore_clock_latency`` in both modes, so a layout in which a ``reg_rdata`` bit reached its pin after ``reg_ack``
+met every constraint. The ack now rises two edges after ``reg_rdata`` is loaded (states ``IDLE``, ``SETTLE``,
+``WAIT``, ``ACKED``), at the fifth ``core_clk`` edge after ``reg_req`` rises. Under the same bounds every data bit
+settles at its pin at least 2 x 941.17 - 940 = 942 ps, less the skew between the two flops, before ``reg_ack``.
+A CTRL write keeps its edges.
+
+The bench now checks at every access of every run that ``reg_rdata`` already holds the access's value at the edge
+before ``reg_ack`` rises, and that ``reg_ack`` rises at its stated edge.
+
+Lane reset between clock edges
+------------------------------
+
+``rd_valid`` of each lane FIFO was ANDed with a reset synchronizer's output, which asserts at once. When
+``rx_rst_n<n>`` fell just before a ``core_clk`` edge, ``lane_pop[n]`` fell between edges, and the ring writer's
+held-sample clock gate and its ``in_valid`` flop, which sample it separately and which the lane reset does not
+clear, could take different values. With the gate closed and ``in_valid`` set, the sample held from the previous
+pop was accepted again at the next carrier position.
+
+The lane reset now reaches each domain only through a two-flop synchronizer that takes both of its edges
+(``g_lane[n].u_rx_reset_sync`` on ``rx_clk<n>``, ``g_lane[n].u_fifo.u_rd_lane_sync`` on ``core_clk``). Because the
+two sides then see the reset at different times, neither pointer is cleared by it: writes stop, and the read side
+discards the FIFO's words one a cycle while it sees the lane in reset. Only a core reset clears the pointers. The
+minimum lane reset is 16 ns in ``func``, and ``rx_clk<n>`` must run eight cycles inside a reset that starts with it
+stopped.
+
+The feedthrough's data stages had the same kind of path: their clock gate was enabled by the fabric reset
+synchronizer's output. They are now stopped from a two-flop synchronizer of ``fabric_rst_n``. The review of these
+changes then showed that with the control stages still on the reset synchronizer, the two synchronizers could
+resolve a release differently and restart control and data one edge apart. Both now follow the one synchronizer.
+
+The new lane reset proof (``tests/formal/lane_reset.sby``) lets the writer's gate and flop each see a change
+within its sampling window as old or new, and passes on the new RTL. On release 1.2.1's FIFO its tasks fail:
+``old_edges`` (``rd_valid`` falls between edges), ``old_accept`` (``held`` accepted without its pop) and
+``old_twice`` (word 0 accepted twice across a lane reset).
+
+Runs of the flow
+----------------
+
+Every run below is ``make finish`` at 8 threads in the project's build folder, followed by the project's own
+checks and ``signoff run signoff/trb.toml`` from the project's folder. The machine was shared with the bench, proof,
+mutant and CI runs, so the times are long.
+
+1. Files of commit 9fcc4e7 (the first mends). Global route closed the functional mode, and the run was stopped in
+   detailed routing when the feedthrough's mend changed the RTL::
+
+    groute: with scan_en at 0, setup at SS WNS 0.0 ps TNS 0.0 ps
+    groute: 62828 cells, 9790.7 um2, macros 2247.2 um2, utilization 57.1%, LVT 29.2% RVT 65.1% SLVT 5.7%
+    groute: 0 congested routing cells
+
+2. Files of commit bffc3e1, from synthesis to GDS, 0 routing violations. ``signoff run`` with the bench of commit
+   eb26d94 passed 27 checks and failed two: ``crossings``, because synthesis had merged bit 3 of each lane's
+   binary read pointer with the equal bit 3 of its Gray code and kept the binary name, and ``record``, on the
+   figures that the new layout moves. Setup at SS was +20.9 ps, hold at FF +0.7 ps. The own clock report failed::
+
+    clock: func ss clock-tree pin slew at most 103.2 ps at core_clk_branch1_55/A, over 15243 pins
+    clock: func ss clock-tree pin slew                     103.2 ps  (0 to 60) FAIL
+
+   Five tree pins were over the 60 ps limit at SS: 103.2 and 81.3 ps at level-1 branch buffers fed by
+   ``core_clk_branch2_7``, 77.3 and 67.8 ps at the two level-4 branches on the trunk's net, and 66.5 ps on
+   ``core_clk_branch2_7``'s net again. That driver fed eight branch buffers in two bank channels and below the bank
+   row. The centroid of the group fell in the row, so the tree builder put the driver at the row's upper edge, 43 um
+   from its farthest sink, on 154 um of wire. The trunk's two branches lay 54 um from it for the same reason.
+
+3. Files of commit ea53e78, from the tree stage. Upper branch groups of more than two whose driver the bank row
+   moves off the centroid are now split until every sink is within 35 um of the driver (132, 19, 6 and 3 branch
+   buffers and two arms, eight stages instead of seven). Trials of other rules, judged on the placed design by the
+   reach of every tree net from its driver before routing, were set aside: the same radius at the second level only
+   left a level-3 net of 52 um with five sinks, a radius on every group did not close the levels, and splitting
+   every group by side of the bank row took nine and ten stages. ``signoff run`` at commit abb4521, with the final
+   bench, passed 27 checks and failed ``crossings`` (an entry for ``wr_bin[3]``, which the netlist does not have)
+   and ``record``. The own clock report is over the limit at one pin::
+
+    clock: func ss clock-tree pin slew at most 62.8 ps at core_clk_branch4_0/A, over 15257 pins
+    clock: func ss clock-tree pin slew                      62.8 ps  (0 to 60) FAIL
+    clock: func ff clock-tree pin slew at most 58.3 ps at core_clk_branch4_0/A, over 15257 pins
+
+   The next pin reads 46.2 ps. ``core_clk_branch4_0`` hangs on an arm buffer, ``core_clk_arm0_1``, that the arm
+   rule placed in the channel between banks 3 and 4 and that feeds two level-4 branches 60 um apart, 41 um from the
+   farther one across banks 2 and 3.
+
+==========================================  ===============  ===============
+figure                                      run 2            run 3
+==========================================  ===============  ===============
+setup at SS, func                           +20.9 ps         +6.7 ps
+setup at SS, shift                          --               +145.0 ps
+hold at FF, both modes                      +0.7 ps          +5.4 ps
+core_clk insertion and skew at SS           319.2, 68.9 ps   319.2, 66.2 ps
+core_clk insertion and skew at FF           213.4, 54.9 ps   205.8, 49.9 ps
+worst clock-tree pin slew at SS             103.2 ps         62.8 ps
+pins over 60 ps at SS                       5                1
+power                                       93.36 mW         92.57 mW
+cell area                                   9,780.6 um2      9,797.2 um2
+static IR drop                              1.98%            1.88%
+==========================================  ===============  ===============
+
+The placement gate passed on run 3 (SLVT 3,593 of 62,196 cells, 5.8%; utilization 57.1%), and the scan shift
+simulation passed on all 16 chains (lane chains 321 flops, chain 4 546, core chains 912 or 913).
