@@ -55,7 +55,7 @@ from `runs/release12.rst` and `runs/verification121.rst`.
 | power | 92.6 mW | 91.0 mW (recovered) |
 | scan: every chain shifts on the final netlist | 16 of 16 | 16 of 16 |
 | no control output unknown after reset (four-state) | passes, every reset held 16 ns | passes |
-| hand-off views written and read back | HANDOFF_RESULT | 13 views, from the recovered layout |
+| hand-off views written and read back | 13 views, lane skew reports pass at SS and FF | 13 views, from the recovered layout |
 | `reg_rdata` settled before `reg_ack` at the pins (interface, Register port) | at least 942 ps less the clock skew; checked at every access in every bench run | -- (one edge, no margin) |
 | drop report readable within 200 `core_clk` cycles (interface, Lane FIFO drops) | proved by `make formal` under a head wait of 18 cycles; probe at most 24 cycles over 232 drops | proved under the same assumption; probe at most 16 cycles |
 
