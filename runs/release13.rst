@@ -108,3 +108,19 @@ static IR drop                              1.98%            1.88%
 
 The placement gate passed on run 3 (SLVT 3,593 of 62,196 cells, 5.8%; utilization 57.1%), and the scan shift
 simulation passed on all 16 chains (lane chains 321 flops, chain 4 546, core chains 912 or 913).
+
+With the crossing entry mended (commit 27026ad), ``signoff run signoff/trb.toml --record -j 8`` at commit 6e3f300 on
+run 3's layout gave::
+
+    SIGNOFF PASS trb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and wrote the trb rows of ``runs/signoff.csv``. Both mutant draws and gatesim (24 of 24) passed in it. ``make
+handoff`` wrote and read back all 13 views, with the lane skew reports passing at SS and FF. The four-state
+simulation passed on the RTL with every reset held 16 ns. ``make signoff`` from a clean checkout was started at
+commit 38ca797 and stopped during synthesis, when the clock report of run 2 showed that the tree needed another
+stage run; it has not been run at release 1.3.
+
+``make formal`` at commit 5529397 passed, 18 tasks ending as expected, in 15 minutes 42 seconds at three jobs on
+the shared machine. The drop latency probe at commit abb4521 passed: 232 drops, each report within 24
+``core_clk`` edges of its drop or of its lane's restart. CI (``.ci/run`` in a clean clone with an empty home)
+passed at commit 27026ad in 1,169 seconds.

@@ -295,3 +295,12 @@ that the stage does not give.
      - 0
      - 9,797
      - Release 1.3
+   * - release 1.3: signoff run signoff/trb.toml --record at 6e3f300 on the third run's layout
+     - sign-off with the final bench, SIGNOFF PASS (28); own clock report still 62.8 ps at one pin
+     - +6.7
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 9,797
+     - Release 1.3
