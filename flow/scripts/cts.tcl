@@ -90,6 +90,8 @@ set branch_radius 35.0
 # Give each group of the trunk a chain of arm buffers, one for each further
 # reach microns that it lies from the trunk, as the feedthrough's columns
 # do, and the same count for every group so that they stay balanced. The
+# trunk's groups span at most branch_radius microns: an arm that fed two
+# branches 60 um apart across the bank row reached 62.8 ps at SS. The
 # root gets repeaters likewise, one for each further 1.5 reach. A 205 um
 # trunk net reached 165 ps at SS, and a 110 um root net 75 ps.
 set reach 40.0
@@ -379,7 +381,7 @@ proc build_upper {clock} {
 
     # Arms out to distant groups, then the trunk at their centroid
     set trunk_point [driver_point $nodes]
-    set groups [split_load $nodes $branch_load $branch_span]
+    set groups [split_load $nodes $branch_load $branch_radius]
     set farthest 0.0
     foreach group $groups {
         lassign [centroid $group] x y
