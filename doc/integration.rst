@@ -32,10 +32,9 @@ and area recovery of release 1.2, and release 1.2's layout is not its hand-off. 
   ``fabric_clk`` after the fall, and then holds its value until the reset ends. ``ft_out_ctrl`` is 0 at once, as
   before, and control and data restart at the same edge after the release.
 
-Release 1.3 is not signed off: one clock-tree pin reaches 62.8 ps of slew at SS against the 60 ps limit (*Release
-1.3* in the run records). Its outline, pins and pin order are release 1.2's, but every cell was placed again, so
-the scan chains, clock tree and timing views are new. The table gives the figures that a top sees, from the third
-run of release 1.3 and its sign-off run.
+Its outline, pins and pin order are release 1.2's, but every cell was placed again, so the scan chains, clock tree
+and timing views are new. The table gives the figures that a top sees, from the fourth run of release 1.3 and its
+sign-off run (*Release 1.3* in the run records).
 
 .. list-table::
    :header-rows: 1
@@ -46,22 +45,22 @@ run of release 1.3 and its sign-off run.
      - Release 1.3
    * - setup WNS func at SS, hold WNS at FF
      - +19.8 ps, +5.1 ps
-     - +6.7 ps, +5.4 ps
+     - +7.3 ps, +4.7 ps
    * - ``core_clk`` insertion and skew at SS
      - 284.6 ps, 39.7 ps
-     - 319.2 ps, 66.2 ps
+     - 319.0 ps, 69.6 ps
    * - worst lane capture insertion at SS, pin-to-D at SS
      - 86.1 ps, -15.6 to +30.4 ps
-     - 82.5 ps, -13.4 to +31.9 ps
+     - 82.6 ps, -14.6 to +30.0 ps
    * - lane port skew
      - 52.6 ps
-     - 56.1 ps
+     - 57.9 ps
    * - power
      - 91.01 mW
-     - 92.57 mW
+     - 92.58 mW
    * - cell area
      - 9,381.5 um2
-     - 9,797.2 um2
+     - 9,787.1 um2
 
 Release 1.2
 ===========

@@ -603,7 +603,8 @@ of a clock sees the same number of stages, from the leaves up:
 * branch levels. Each level takes at most 40 fF, and the first level, which drives clock gates and leaf buffers,
   joins nothing more than 40 um apart. No higher branch joins groups more than 120 um apart.
 * arms. Where a group of the top level lies more than 40 um from the trunk, every group gets a chain of arm
-  buffers, one for each further 40 um, so that the groups stay balanced.
+  buffers, one for each further 40 um, so that the groups stay balanced. These groups span at most 35 um, so
+  that no arm feeds branches on both sides of a bank.
 * the trunk at the centroid of what it drives, and a root at the clock pin where the trunk lies more than 40 um
   from it, with a repeater for each further 60 um.
 

@@ -116,9 +116,49 @@ run 3's layout gave::
 
 and wrote the trb rows of ``runs/signoff.csv``. Both mutant draws and gatesim (24 of 24) passed in it. ``make
 handoff`` wrote and read back all 13 views, with the lane skew reports passing at SS and FF. The four-state
-simulation passed on the RTL with every reset held 16 ns. ``make signoff`` from a clean checkout was started at
-commit 38ca797 and stopped during synthesis, when the clock report of run 2 showed that the tree needed another
-stage run; it has not been run at release 1.3.
+simulation passed on the RTL with every reset held 16 ns.
+
+
+4. Files of commit 79229d0, from the tree stage. The trunk's groups now span at most 35 um before the arms are
+   built, so each of the three level-4 branches gets its own arm (three arms of one buffer, still eight stages).
+   This run was made in a second build folder, from a copy of run 3's stages up to the stitched database, with the
+   project's files of commit abb4521 and this change to ``flow/scripts/cts.tcl``, while run 3's sign-off ran. Its
+   stage files were then copied into the project's build folder, where ``make finish`` at commit 79229d0 found every
+   stage up to date by its input digests. The clock report passed in both modes::
+
+    clock: core_clk ss insertion                           319.0 ps  (0 to 350.0) pass
+    clock: core_clk ss skew                                 69.6 ps  (0 to 80.0) pass
+    clock: func ss clock-tree pin slew                      54.3 ps  (0 to 60) pass
+    clock: func ff clock-tree pin slew                      44.8 ps  (0 to 60) pass
+    clock: PASS in func
+    clock: PASS in shift
+
+   ``signoff run signoff/trb.toml --record -j 10`` at commit 79229d0 gave::
+
+    SIGNOFF PASS trb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   and wrote the trb rows of ``runs/signoff.csv``. Both mutant draws (first 30 of 30 and 17 of 20, survivors 92,
+   98 and 109) and gatesim (24 of 24) passed in it. The placement gate (0 failed, SLVT 3,589 of 62,096 cells,
+   5.8%, utilization 57.0%), the scan shift simulation (16 of 16 chains) and ``make handoff`` (all 13 views, lane
+   skew reports passing at SS and FF) passed on this layout.
+
+==========================================  ===============  ===============
+figure                                      run 3            run 4
+==========================================  ===============  ===============
+setup at SS, func and shift                 +6.7, +145.0 ps  +7.3, +143.8 ps
+hold at SS, TT and FF, both modes           +22.5, +11.3,    +23.2, +11.3,
+                                            +5.4 ps          +4.7 ps
+core_clk insertion and skew at SS           319.2, 66.2 ps   319.0, 69.6 ps
+worst clock-tree pin slew at SS and FF      62.8, 58.3 ps    54.3, 44.8 ps
+lane port skew                              56.1 ps          57.9 ps
+power                                       92.57 mW         92.58 mW
+cell area                                   9,797.2 um2      9,787.1 um2
+static IR drop                              1.88%            1.97%
+==========================================  ===============  ===============
+
+Release 1.3's figures are those of run 4. ``make signoff`` from a clean checkout was started at commit 38ca797 and
+stopped during synthesis, when run 2's clock report showed that the tree needed another run. It has not been run
+at release 1.3, so the release is not yet signed off.
 
 ``make formal`` at commit 5529397 passed, 18 tasks ending as expected, in 15 minutes 42 seconds at three jobs on
 the shared machine. The drop latency probe at commit abb4521 passed: 232 drops, each report within 24

@@ -304,3 +304,12 @@ that the stage does not give.
      - 0
      - 9,797
      - Release 1.3
+   * - release 1.3, fourth run (files of 79229d0, from the tree stage; sign-off --record at 79229d0)
+     - GDS, sign-off SIGNOFF PASS (28) and every own check passing; no clean-checkout run yet
+     - +7.3
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 9,787
+     - Release 1.3

@@ -26,10 +26,10 @@ interpolator, carrier state, loop and output queue south of the banks.
 ## Targets
 
 Each figure names the run that made it, and the runs are recorded in `runs/` (`runs/runs.rst` is the table,
-`runs/release13.rst` the record of release 1.3). The release 1.3 figures come from the third run of the flow on
-the merged RTL (files of commit ea53e78, from the tree stage, in the project's build folder), judged by
-`signoff run signoff/trb.toml` with the final bench, by its `--record` run at commit 6e3f300, and by the project's
-own checks on that layout. The release 1.2.1 column is release 1.2's recovered layout with release 1.2.1's bench,
+`runs/release13.rst` the record of release 1.3). The release 1.3 figures come from the fourth run of the flow on
+the merged RTL (the tree stage onward, on the files of commit 79229d0), judged by
+`signoff run signoff/trb.toml --record` at commit 79229d0 with the final bench (SIGNOFF PASS, 28 passed) and by
+the project's own checks on that layout, all passing. The release 1.2.1 column is release 1.2's recovered layout with release 1.2.1's bench,
 from `runs/release12.rst` and `runs/verification121.rst`.
 
 | target (the specification's) | release 1.3 | release 1.2.1 |
@@ -39,19 +39,19 @@ from `runs/release12.rst` and `runs/verification121.rst`.
 | throughput, `bench_carrier_msps_min` >= 62.5 MS/s | 63.094 MS/s | 63.094 MS/s |
 | mutants (26 of 30, 14 of 20 in control) | 30 of 30, 17 of 20; second draw 29 of 30, 17 of 20 | the same |
 | coverage of lines and branches >= 90% | 99.7%, 99.5% | 99.7%, 99.5% |
-| about 48,000 placed cells | 52,535 logic cells (62,770 placed) | 52,791 logic cells (61,478 placed) |
-| die 1.6:1, utilization 54% at the start; goal `die_area_um2` <= 22,400 | 22,376.7 um2, 57.1% final | 22,376.7 um2, 55.8% final |
-| setup at SS, both modes | func +6.7 ps, shift +145.0 ps, TNS 0 | func +19.8 ps, shift +79.7 ps |
-| hold at SS, TT and FF, both modes | +22.5, +11.3, +5.4 ps, TNS 0 | +28.8, +15.0, +5.1 ps |
-| core_clk insertion <= 350 ps, skew <= 80 ps | 319.2, 66.2 ps at SS; 205.8, 49.9 ps at FF | 284.6, 39.7 ps at SS |
-| lane capture insertion <= 120 ps, spread <= 20 ps, pin-to-D within 40 ps | at most 82.5, 3.7, 31.9 ps | at most 86.1, 3.0, 30.4 ps |
-| lane port skew (sign-off's port check, 100 ps) | at most 56.1 ps | at most 52.6 ps |
-| clock-pin slew <= 60 ps at TT | 32.0 ps | 34.6 ps |
-| every clock-tree pin <= 60 ps at SS and FF, both modes (the SDC's clock-path limit) | **missed at SS**: 62.8 ps at one pin, `core_clk_branch4_0/A` (next 46.2 ps); 58.3 ps at FF | 56.4 ps at SS, 50.0 ps at FF |
+| about 48,000 placed cells | 52,535 logic cells (62,670 placed) | 52,791 logic cells (61,478 placed) |
+| die 1.6:1, utilization 54% at the start; goal `die_area_um2` <= 22,400 | 22,376.7 um2, 57.0% final | 22,376.7 um2, 55.8% final |
+| setup at SS, both modes | func +7.3 ps, shift +143.8 ps, TNS 0 | func +19.8 ps, shift +79.7 ps |
+| hold at SS, TT and FF, both modes | +23.2, +11.3, +4.7 ps, TNS 0 | +28.8, +15.0, +5.1 ps |
+| core_clk insertion <= 350 ps, skew <= 80 ps | 319.0, 69.6 ps at SS; 204.5, 49.8 ps at FF | 284.6, 39.7 ps at SS |
+| lane capture insertion <= 120 ps, spread <= 20 ps, pin-to-D within 40 ps | at most 82.6, 3.6, 30.0 ps | at most 86.1, 3.0, 30.4 ps |
+| lane port skew (sign-off's port check, 100 ps) | at most 57.9 ps | at most 52.6 ps |
+| clock-pin slew <= 60 ps at TT | 44.6 ps | 34.6 ps |
+| every clock-tree pin <= 60 ps at SS and FF, both modes (the SDC's clock-path limit) | 54.3 ps at SS, 44.8 ps at FF, over 15,263 pins | 56.4 ps at SS, 50.0 ps at FF |
 | SLVT <= 25% of cells | 5.8% | 1.1% |
 | signal routing M1 to M7, power M8 and M9 | no wire above M7; 0 router violations, overflow 0 | the same |
 | DRC, LVS | 0 markers, passes | 0 markers, passes |
-| static IR drop <= 3% per rail | at most 1.88% | at most 1.77% |
+| static IR drop <= 3% per rail | at most 1.97% | at most 1.77% |
 | power | 92.6 mW | 91.0 mW (recovered) |
 | scan: every chain shifts on the final netlist | 16 of 16 | 16 of 16 |
 | no control output unknown after reset (four-state) | passes, every reset held 16 ns | passes |
@@ -63,10 +63,11 @@ The bank views are typical only, so paths through the banks and the banks' power
 
 ## Closed and open
 
-Release 1.3 is not signed off. `signoff run signoff/trb.toml` passes every check on the release 1.3 layout, but the
-project's own clock report finds one clock-tree pin at 62.8 ps of slew at SS against the SDC's 60 ps limit, so
-`make signoff` fails there, and `signoff/pending` lists it. `make signoff` has not yet been run from a clean
-checkout at release 1.3.
+On the release 1.3 layout in the project's build folder, `signoff run signoff/trb.toml --record` gives SIGNOFF
+PASS (28 passed) and the project's own checks pass: the placement gate, the clock report in both modes, the
+four-state simulation, the scan shift simulation of all 16 chains and the 13 hand-off views. `make signoff` has not
+yet been run from a clean checkout at release 1.3, so the release is not yet signed off. `signoff/pending` is
+empty.
 
 The register port no longer lets `reg_rdata` trail `reg_ack`: the ack rises at the fifth `core_clk` edge after
 `reg_req`, two edges after the data are loaded, and the bench checks at every access of every run that the data
@@ -85,10 +86,8 @@ judge those layouts at commit 851887a and are not part of the current build or C
 
 ## Known weaknesses
 
-- One clock-tree pin, `core_clk_branch4_0/A`, reaches 62.8 ps of slew at SS, over the 60 ps limit. Its arm buffer
-  feeds two branches 60 um apart across the bank row. The tree builder's groups have no reach limit above the
-  level that splits displaced groups, and its insertion rose from 284.6 ps (release 1.2) to 319.2 ps.
-- Setup at SS has 6.7 ps of margin in `func`.
+- The clock tree has eight stages at `core_clk`, and its insertion at SS rose from 284.6 ps (release 1.2) to
+  319.0 ps, with 69.6 ps of skew, against limits of 350 and 80 ps. Setup at SS has 7.3 ps of margin in `func`.
 - Release 1.2's power and area recovery was made on release 1.1's layout and is not part of release 1.3, whose
   power is 92.6 mW against release 1.2's 91.0 mW.
 - A lane FIFO can still fill and drop samples with two or more of a lane's carriers whose step (`RATE` plus its
