@@ -37,7 +37,7 @@ from `runs/release12.rst` and `runs/verification121.rst`.
 | bench: every run passes on the RTL | 12 of 12, with the register port, feedthrough and lane reset checks | 12 of 12 |
 | bench on the netlists (gatesim) | 24 of 24 | 24 of 24 |
 | throughput, `bench_carrier_msps_min` >= 62.5 MS/s | 63.094 MS/s | 63.094 MS/s |
-| mutants (26 of 30, 14 of 20 in control) | 30 of 30, 17 of 20; second draw 29 of 30, 17 of 20 | the same |
+| mutants (26 of 30, 14 of 20 in control) | 30 of 30, 17 of 20; second draw (`--seed 2`, at commit 876d538, before the last bench changes) 29 of 30, 17 of 20 | the same |
 | coverage of lines and branches >= 90% | 99.7%, 99.5% | 99.7%, 99.5% |
 | about 48,000 placed cells | 52,535 logic cells (62,670 placed) | 52,791 logic cells (61,478 placed) |
 | die 1.6:1, utilization 54% at the start; goal `die_area_um2` <= 22,400 | 22,376.7 um2, 57.0% final | 22,376.7 um2, 55.8% final |
