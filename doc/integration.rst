@@ -34,7 +34,8 @@ and area recovery of release 1.2, and release 1.2's layout is not its hand-off. 
 
 Its outline, pins and pin order are release 1.2's, but every cell was placed again, so the scan chains, clock tree
 and timing views are new. The table gives the figures that a top sees, from the fourth run of release 1.3 and its
-sign-off run (*Release 1.3* in the run records).
+sign-off run; ``make signoff`` from a clean checkout of commit 9cc0ef0 rebuilt the same layout and gave the same
+figures (*Release 1.3* in the run records).
 
 .. list-table::
    :header-rows: 1

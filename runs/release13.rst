@@ -156,12 +156,42 @@ cell area                                   9,797.2 um2      9,787.1 um2
 static IR drop                              1.88%            1.97%
 ==========================================  ===============  ===============
 
-Release 1.3's figures are those of run 4. ``make signoff`` from a clean checkout was started at commit 38ca797 and
-stopped during synthesis, when run 2's clock report showed that the tree needed another run. It has not been run
-at release 1.3, so the release is not yet signed off.
+Release 1.3's figures are those of run 4. A first ``make signoff`` from a clean checkout, at commit 38ca797, was
+stopped during synthesis, when run 2's clock report showed that the tree needed another run.
 
 ``make formal`` at commit 5529397 passed, 18 tasks ending as expected, in 15 minutes 42 seconds at three jobs on
 the shared machine. The drop latency probe at commit abb4521 passed: 232 drops, each report within 24
 ``core_clk`` edges of its drop or of its lane's restart. CI (``.ci/run`` in a clean clone with an empty home)
 passed at commit 27026ad in 1,169 seconds, beside the sign-off and flow runs, and again at commit bed396c in 596
 seconds.
+
+Clean checkout
+--------------
+
+``make signoff`` at commit 9cc0ef0, in a fresh clone with an empty build folder and an empty home (``env -i`` with
+only ``PATH``, ``HOME``, ``FLOW_HOME``, ``PDK_ROOT`` and ``PYTHON_EXE``), ran the flow from synthesis to GDS, the
+project's own checks, the hand-off views and ``signoff run signoff/trb.toml -j 8``. It ended with exit status 0
+after 3,719 seconds at 8 threads, on an otherwise idle machine::
+
+    droute: 0 antenna violations
+    droute: 0 routing violations
+    gate: slvt_share: 3589 of 62096 cells SLVT (5.8%, limit 25%)
+    gate: 0 failed
+    clock: core_clk ss insertion                           319.0 ps  (0 to 350.0) pass
+    clock: core_clk ss skew                                 69.6 ps  (0 to 80.0) pass
+    clock: PASS in func
+    clock: PASS in shift
+    XSIM PASS
+    SCAN PASS
+    handoff: all 13 views are in build/flow/handoff
+    PASS  record       16 of 16 items passed, 0 s
+    figures: ... power_mw=92.577 ... setup_slack_ns=0.007257 hold_slack_ns=0.004715 ...
+    SIGNOFF PASS trb: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    signoff: own checks and sign-off exit 0
+
+The record check compares the run's figures with the rows that run 4 wrote at commit 79229d0, and all 16 matched.
+The lock check found no locked limits to compare with from the clone's folder; ``signoff run signoff/trb.toml
+--only lock`` in the project's folder at commit 9cc0ef0 gave ``PASS lock 2 of 2``. The clean run's netlist
+(``6_final.v``), DEF and database are byte for byte those of run 4, and its GDS differs from run 4's only in the
+dates of its library and structure headers (191 of 10,491,351 records). The mutant survivors are those of run 4
+(92, 98 and 109). Release 1.3 is signed off on this run.

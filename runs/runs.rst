@@ -305,7 +305,17 @@ that the stage does not give.
      - 9,797
      - Release 1.3
    * - release 1.3, fourth run (files of 79229d0, from the tree stage; sign-off --record at 79229d0)
-     - GDS, sign-off SIGNOFF PASS (28) and every own check passing; no clean-checkout run yet
+     - GDS, sign-off SIGNOFF PASS (28) and every own check passing
+     - +7.3
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 9,787
+     - Release 1.3
+   * - release 1.3: make signoff from a clean checkout of 9cc0ef0, empty home (62 minutes, 8 threads)
+     - GDS, sign-off SIGNOFF PASS (28, record equal to the fourth run's) and every own check passing; netlist,
+       DEF and database identical to the fourth run's
      - +7.3
      - 0
      - +4.7

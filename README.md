@@ -29,7 +29,9 @@ Each figure names the run that made it, and the runs are recorded in `runs/` (`r
 `runs/release13.rst` the record of release 1.3). The release 1.3 figures come from the fourth run of the flow on
 the merged RTL (the tree stage onward, on the files of commit 79229d0), judged by
 `signoff run signoff/trb.toml --record` at commit 79229d0 with the final bench (SIGNOFF PASS, 28 passed) and by
-the project's own checks on that layout, all passing. The release 1.2.1 column is release 1.2's recovered layout with release 1.2.1's bench,
+the project's own checks on that layout, all passing. `make signoff` from a clean checkout of commit 9cc0ef0
+rebuilt the same netlist, DEF and database and passed (SIGNOFF PASS, 28 passed, the record equal to the fourth
+run's, every own check passing). The release 1.2.1 column is release 1.2's recovered layout with release 1.2.1's bench,
 from `runs/release12.rst` and `runs/verification121.rst`.
 
 | target (the specification's) | release 1.3 | release 1.2.1 |
@@ -63,11 +65,11 @@ The bank views are typical only, so paths through the banks and the banks' power
 
 ## Closed and open
 
-On the release 1.3 layout in the project's build folder, `signoff run signoff/trb.toml --record` gives SIGNOFF
-PASS (28 passed) and the project's own checks pass: the placement gate, the clock report in both modes, the
-four-state simulation, the scan shift simulation of all 16 chains and the 13 hand-off views. `make signoff` has not
-yet been run from a clean checkout at release 1.3, so the release is not yet signed off. `signoff/pending` is
-empty.
+Release 1.3 is signed off. `make signoff` from a clean checkout of commit 9cc0ef0, with an empty home, built the
+layout from the RTL in 62 minutes at 8 threads and gave SIGNOFF PASS (28 passed), and the project's own checks
+passed: the placement gate, the clock report in both modes, the four-state simulation, the scan shift simulation
+of all 16 chains and the 13 hand-off views. Its netlist, DEF and database are identical to those of the fourth
+run, whose `signoff run --record` wrote `runs/signoff.csv`. `signoff/pending` is empty.
 
 The register port no longer lets `reg_rdata` trail `reg_ack`: the ack rises at the fifth `core_clk` edge after
 `reg_req`, two edges after the data are loaded, and the bench checks at every access of every run that the data
