@@ -162,8 +162,8 @@ stopped during synthesis, when run 2's clock report showed that the tree needed 
 ``make formal`` at commit 5529397 passed, 18 tasks ending as expected, in 15 minutes 42 seconds at three jobs on
 the shared machine. The drop latency probe at commit abb4521 passed: 232 drops, each report within 24
 ``core_clk`` edges of its drop or of its lane's restart. CI (``.ci/run`` in a clean clone with an empty home)
-passed at commit 27026ad in 1,169 seconds, beside the sign-off and flow runs, and again at commit bed396c in 596
-seconds.
+passed at commit 27026ad in 1,169 seconds, beside the sign-off and flow runs, at commit bed396c in 596 seconds,
+and at commit a3e5e46, which records the clean-checkout run below, in 616 seconds.
 
 Clean checkout
 --------------
