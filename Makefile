@@ -8,6 +8,10 @@ export FLOW_HOME
 SIGNOFF_CONFIG := signoff/trb.toml
 SIGNOFF_OUT := build/signoff
 
+# The released layout: the flow's routed layout after the power and area
+# recovery stages (flow/recovery.mk)
+RELEASE_BUILD := build/recovery
+
 .PHONY: all ci cases bench function mutants formal early signoff
 
 all: place
@@ -15,6 +19,7 @@ all: place
 include flow/stages.mk
 include flow/backend.mk
 include flow/handoff.mk
+include flow/recovery.mk
 
 # Regenerate the bench's cases from the reference model
 cases:
@@ -75,18 +80,15 @@ ci:
 	echo "ci: function exit $$function_status, flow exit $$flow_status"; \
 	test $$function_status -eq 0 -a $$flow_status -eq 0
 
-# Whole sign-off from a clean build: the flow to GDS, the sign-off command, the
-# project's own checks on the final layout and the hand-off views
+# Whole sign-off from a clean build: the flow to GDS, the recovery stages on
+# its routed layout, the sign-off command on the released layout, and the
+# project's own checks and hand-off views on it
 signoff:
-	$(MAKE) --no-print-directory finish
+	$(MAKE) --no-print-directory recovery
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT)/trb > $(SIGNOFF_OUT)/trb.log 2>&1 & signoff_pid=$$!; \
-	GATE_DB=$(FLOW_BUILD)/6_final.odb $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/gate_final.log flow/scripts/gate.tcl || status=1; \
-	$(MAKE) --no-print-directory clock-report || status=1; \
-	scripts/xsim.sh --out build/xsim || status=1; \
-	scripts/scan_shift.sh $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/scan_chains.json --out build/scan || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
 	wait $$signoff_pid || status=1; \
 	cat $(SIGNOFF_OUT)/trb.log; \
 	echo "signoff: own checks and sign-off exit $$status"; \

@@ -16,7 +16,7 @@ BACKEND_LEFS := $(BACKEND_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(BACKEND_PLATFORM)/lef/fakeregfile_128x64.lef
 BACKEND_CELL_GDS := $(foreach vt,L R SL,$(BACKEND_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: stitch cts groute route finish clock-report picture
+.PHONY: stitch cts groute route finish
 
 $(eval $(call stage_stamp,stitch,flow/scripts/scan_stitch.tcl $(BACKEND_COMMON)))
 $(eval $(call stage_stamp,cts,flow/scripts/cts.tcl $(BACKEND_COMMON)))
@@ -63,15 +63,3 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.def $(FLOW_STAMPS)/gds
 		-rd tech_file=$(FLOW_BUILD)/6_final.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
 		> $(FLOW_BUILD)/logs/11_gds.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/logs/11_gds.log; exit 1; }
 	tail -n 5 $(FLOW_BUILD)/logs/11_gds.log
-
-# Clock report on the final layout at SS and FF
-clock-report: $(FLOW_BUILD)/6_final.odb flow/scripts/clock_report.tcl $(BACKEND_COMMON)
-	status=0; for mode in func shift; do \
-		FLOW_CLOCK_MODE=$$mode FLOW_CLOCK_DB=$(FLOW_BUILD)/6_final.odb $(BACKEND_OPENROAD) \
-			-log $(FLOW_BUILD)/logs/clock_report_$$mode.log flow/scripts/clock_report.tcl > /dev/null || status=1; \
-		grep '^clock:' $(FLOW_BUILD)/logs/clock_report_$$mode.log; \
-	done; exit $$status
-
-# Layout picture for the README, cells coloured by unit
-picture: $(FLOW_BUILD)/6_final.odb flow/scripts/layout_picture.py
-	openroad -python -exit -no_init flow/scripts/layout_picture.py --units $(FLOW_BUILD)/6_final.odb runs/layout.png

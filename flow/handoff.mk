@@ -1,15 +1,15 @@
 # Hand-off views for chip integration
 
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_BUILD ?= build/flow
-HANDOFF_DIR := $(FLOW_BUILD)/handoff
-HANDOFF_WORK := $(FLOW_BUILD)/handoff_work
-HANDOFF_LOGS := $(FLOW_BUILD)/logs
+RELEASE_BUILD ?= build/recovery
+HANDOFF_DIR := $(RELEASE_BUILD)/handoff
+HANDOFF_WORK := $(RELEASE_BUILD)/handoff_work
+HANDOFF_LOGS := $(RELEASE_BUILD)/logs
 HANDOFF_CORNERS := ss ff
 HANDOFF_MODES := func shift
 HANDOFF_THREADS := 4
 
-HANDOFF_ENV := FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK)
+HANDOFF_ENV := FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(RELEASE_BUILD) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK)
 HANDOFF_OPENROAD := $(HANDOFF_ENV) openroad -exit -no_init -threads $(HANDOFF_THREADS)
 HANDOFF_STA := $(HANDOFF_ENV) sta -exit -no_init -no_splash -threads $(HANDOFF_THREADS)
 HANDOFF_COMMON := flow/scripts/settings.tcl flow/scripts/handoff_common.tcl
@@ -30,18 +30,18 @@ handoff_run = $(1) -log $(HANDOFF_LOGS)/$(2).log $(3) > /dev/null || \
 
 .PHONY: handoff
 
-handoff: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
+handoff: $(RELEASE_BUILD)/6_final.odb $(RELEASE_BUILD)/6_final.gds $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
 	@$(call handoff_require,$(HANDOFF_VIEWS))
 	tclsh flow/scripts/handoff_summary.tcl $(HANDOFF_DIR) $(HANDOFF_VIEWS)
 
 # Layout
-$(HANDOFF_DIR)/trb.gds: $(FLOW_BUILD)/6_final.gds
+$(HANDOFF_DIR)/trb.gds: $(RELEASE_BUILD)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 	@$(call handoff_require,$@)
 
 # Abstract, netlist and parasitics
-$(HANDOFF_LAYOUT_VIEWS) &: $(FLOW_BUILD)/6_final.odb flow/scripts/handoff_views.tcl $(HANDOFF_COMMON)
+$(HANDOFF_LAYOUT_VIEWS) &: $(RELEASE_BUILD)/6_final.odb flow/scripts/handoff_views.tcl $(HANDOFF_COMMON)
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK) $(HANDOFF_LOGS)
 	rm -f $(HANDOFF_LAYOUT_VIEWS)
 	$(call handoff_run,$(HANDOFF_OPENROAD),handoff_views,flow/scripts/handoff_views.tcl,$(HANDOFF_LAYOUT_VIEWS))
@@ -49,7 +49,7 @@ $(HANDOFF_LAYOUT_VIEWS) &: $(FLOW_BUILD)/6_final.odb flow/scripts/handoff_views.
 	@$(call handoff_require,$(HANDOFF_LAYOUT_VIEWS))
 
 # Timing model of each corner, in a session of its own
-$(HANDOFF_DIR)/trb_%.lib: $(HANDOFF_DIR)/trb_%.spef $(FLOW_BUILD)/6_final.odb constraints/trb_func.sdc \
+$(HANDOFF_DIR)/trb_%.lib: $(HANDOFF_DIR)/trb_%.spef $(RELEASE_BUILD)/6_final.odb constraints/trb_func.sdc \
 		flow/scripts/handoff_model.tcl $(HANDOFF_COMMON)
 	rm -f $@
 	$(call handoff_run,HANDOFF_CORNER=$* $(HANDOFF_OPENROAD),handoff_model_$*,flow/scripts/handoff_model.tcl,$@)
@@ -58,7 +58,7 @@ $(HANDOFF_DIR)/trb_%.lib: $(HANDOFF_DIR)/trb_%.spef $(FLOW_BUILD)/6_final.odb co
 
 # Lane skew report of each corner, in a session of its own. A report whose
 # verdict is not a pass is removed, and its table stays in the log.
-$(HANDOFF_DIR)/trb_lane_skew_%.rpt: $(HANDOFF_DIR)/trb_%.spef $(FLOW_BUILD)/6_final.odb constraints/trb_func.sdc \
+$(HANDOFF_DIR)/trb_lane_skew_%.rpt: $(HANDOFF_DIR)/trb_%.spef $(RELEASE_BUILD)/6_final.odb constraints/trb_func.sdc \
 		flow/scripts/handoff_lane_skew.tcl $(HANDOFF_COMMON)
 	rm -f $@
 	$(call handoff_run,HANDOFF_CORNER=$* $(HANDOFF_OPENROAD),handoff_lane_skew_$*,flow/scripts/handoff_lane_skew.tcl,$@)
@@ -69,7 +69,7 @@ $(HANDOFF_DIR)/trb_lane_skew_%.rpt: $(HANDOFF_DIR)/trb_%.spef $(FLOW_BUILD)/6_fi
 # their check on the netlist, parasitics and model
 define handoff_mode_corner
 $(HANDOFF_DIR)/trb_$(1)_$(2).sdc $(HANDOFF_WORK)/trb_$(1)_$(2)_slacks.txt &: $(HANDOFF_DIR)/trb_$(2).spef \
-		$(FLOW_BUILD)/6_final.odb constraints/trb_$(1).sdc flow/scripts/handoff_sdc.tcl $(HANDOFF_COMMON)
+		$(RELEASE_BUILD)/6_final.odb constraints/trb_$(1).sdc flow/scripts/handoff_sdc.tcl $(HANDOFF_COMMON)
 	rm -f $(HANDOFF_DIR)/trb_$(1)_$(2).sdc $(HANDOFF_WORK)/trb_$(1)_$(2)_slacks.txt
 	$$(call handoff_run,HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) $$(HANDOFF_OPENROAD),handoff_sdc_$(1)_$(2),flow/scripts/handoff_sdc.tcl,$(HANDOFF_DIR)/trb_$(1)_$(2).sdc $(HANDOFF_WORK)/trb_$(1)_$(2)_slacks.txt)
 	@grep '^handoff:' $(HANDOFF_LOGS)/handoff_sdc_$(1)_$(2).log | grep -v ' arrival at '

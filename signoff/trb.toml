@@ -7,8 +7,16 @@ patience = 2
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "build/recovery/6_final.odb"
+gds = "build/recovery/6_final.gds"
+
+# The released layout is the flow's routed layout after the power and area
+# recovery stages, which keep its ports, pins, outline, placement and clock tree
+[frozen]
+start = "build/flow/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["hold*", "wire*"]
+reason = "the hold buffers that the restitched scan chains and the extracted hold slack no longer need are removed, and the repeaters of the old scan hops that lost their loads; no other start cell moves or goes"
 
 # SRAM bank: the kit's views, with the project's model of its real pins
 [[macro]]
@@ -101,3 +109,41 @@ scheme = "reset"
 from = ["u_core_reset_sync.rst_n"]
 modes = ["func"]
 reason = "the core reset also clears each lane FIFO's pointers and drop flag on the write side, through a reset synchronizer on the lane clock"
+
+# Power and area of the released layout, the specification's recovery goals
+# (plan, Power and area recovery): at most 91.5 mW and 9,574 um2. The flow's
+# routed layout measures 92.58 mW and 9,787.1 um2 before the recovery.
+[[goal]]
+figure = "power_mw"
+max = 91.5
+
+[[goal]]
+figure = "cell_area_um2"
+max = 9574
+
+# The recovery stages' own bounds, set before the run from the plan's counts
+# and from the flow's routed layout (3,944 hold buffers, 3,589 SLVT cells):
+# hold buffers in front of short scan inputs and after the extracted hold
+# repair; up to about 2,700 hold buffers and repeaters removed; about 17,000
+# cells changed in flavour or size and about 7,000 gates narrowed; nothing
+# moved; the changed nets and the nets of narrowed gates rerouted, with room
+# for the neighbours that the detailed router moves.
+[[goal]]
+figure = "cells_added"
+max = 800
+
+[[goal]]
+figure = "cells_removed"
+max = 4000
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 26000
+
+[[goal]]
+figure = "nets_rerouted"
+max = 32000

@@ -1,7 +1,7 @@
 # Recovery threshold voltage and size
 
 source flow/scripts/corners.tcl
-source eco/scripts/recovery_common.tcl
+source flow/scripts/recovery_common.tcl
 set stage_start [clock seconds]
 
 # Margins in ps. A cell is touched only if every path through it has the
@@ -15,7 +15,7 @@ set hold_keep 5.0
 # slew if that was higher
 set slew_keep 150.0
 
-# Read release 1.1's routed layout at SS and FF with its extracted wires, in
+# Read the flow's routed layout at SS and FF with its extracted wires, in
 # the functional mode as sign-off times it. Changes of master keep every net,
 # so the extracted wires stay valid.
 puts "recovery size: reading $recovery_start_db"

@@ -1,6 +1,6 @@
 # Power of every cell at SS on the workload's activity
 
-source eco/scripts/recovery_common.tcl
+source flow/scripts/recovery_common.tcl
 set database $::env(RECOVERY_DB)
 set spef $::env(RECOVERY_SPEF)
 set activity $::env(RECOVERY_ACTIVITY)

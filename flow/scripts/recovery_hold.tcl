@@ -1,7 +1,7 @@
 # Recovery hold repair on the routed layout
 
 source flow/scripts/corners.tcl
-source eco/scripts/recovery_common.tcl
+source flow/scripts/recovery_common.tcl
 set stage_start [clock seconds]
 
 # Hold slack in ps that every register and bank input must have at SS and FF
@@ -15,7 +15,7 @@ set hold_buffer_delay 7.0
 set setup_target 10.0
 set setup_limit 400
 
-# Put the lane capture data paths back to release 1.1's masters: the
+# Put the lane capture data paths back to the start layout's masters: the
 # buffers from each rx_data and rx_frame pin to its capture flop, and the
 # flop. The size stage moved them to RVT, which stretched the pin-to-D delay
 # beyond its 40 ps window at SS. Each change is of threshold flavour only, so
@@ -62,13 +62,13 @@ proc restore_lane_capture {} {
         }
     }
     odb::dbDatabase_destroy $start_db
-    puts "recovery hold: $restored lane capture cells back to release 1.1's masters"
+    puts "recovery hold: $restored lane capture cells back to the start layout's masters"
 }
 
 set lane_capture_cells {}
 
-# Setup on the extracted layout. The size stage judged its changes on release
-# 1.1's wires, and the nets of narrowed cells were routed again. On each path
+# Setup on the extracted layout. The size stage judged its changes on the start
+# layout's wires, and the nets of narrowed cells were routed again. On each path
 # below the setup target at SS, the three cells with the longest delays that
 # are not yet changed move one flavour faster, RVT to LVT or LVT to SLVT, in
 # rounds until no path is below the target. The clock network, the banks,

@@ -1,7 +1,7 @@
 # Recovery detailed routing and fill
 
 source flow/scripts/corners.tcl
-source eco/scripts/recovery_common.tcl
+source flow/scripts/recovery_common.tcl
 set stage_start [clock seconds]
 
 # Read the global route of this pass, the place stage's or the hold repair's

@@ -12,7 +12,7 @@ rm -f "$no_access"
 # (DRT-1231). The next attempt routes that net again from the start.
 for attempt in 1 2 3 4; do
   echo "recovery route: attempt $attempt"
-  if "$@" -log "$log" eco/scripts/recovery_route.tcl > /dev/null; then
+  if "$@" -log "$log" flow/scripts/recovery_route.tcl > /dev/null; then
     grep '^recovery route:' "$log"
     exit 0
   fi

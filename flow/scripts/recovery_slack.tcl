@@ -1,6 +1,6 @@
 # Slack of every cell at one corner and mode
 
-source eco/scripts/recovery_common.tcl
+source flow/scripts/recovery_common.tcl
 set corner $::env(RECOVERY_CORNER)
 set mode $::env(RECOVERY_MODE)
 set database $::env(RECOVERY_DB)

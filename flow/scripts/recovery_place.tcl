@@ -1,7 +1,7 @@
 # Recovery legalization, scan hold repair and global route
 
 source flow/scripts/corners.tcl
-source eco/scripts/recovery_common.tcl
+source flow/scripts/recovery_common.tcl
 set stage_start [clock seconds]
 
 # Hold slack in ps that each scan input must have at global route, with room

@@ -1,7 +1,7 @@
 # Recovery hold buffers and scan chain order
 
 source flow/scripts/corners.tcl
-source eco/scripts/recovery_common.tcl
+source flow/scripts/recovery_common.tcl
 set stage_start [clock seconds]
 
 # Hold margin in ps that a removal must leave, at SS and FF in both modes, and
@@ -9,7 +9,7 @@ set stage_start [clock seconds]
 set hold_keep 8.0
 set bank_hold_keep 15.0
 
-# Read the sized layout with release 1.1's extracted wires, which still fit,
+# Read the sized layout with the start layout's extracted wires, which still fit,
 # since sizing changed no net
 puts "recovery chains: reading $recovery_dir/recovery_sized.odb"
 load_corners

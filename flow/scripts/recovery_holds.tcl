@@ -1,6 +1,6 @@
 # Hold buffer chains and the paths they delay
 
-source eco/scripts/recovery_common.tcl
+source flow/scripts/recovery_common.tcl
 set database $::env(RECOVERY_DB)
 set table $::env(RECOVERY_TABLE)
 
