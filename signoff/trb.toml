@@ -126,8 +126,9 @@ max = 9574
 # hold buffers in front of short scan inputs and after the extracted hold
 # repair; up to about 2,700 hold buffers and repeaters removed; about 17,000
 # cells changed in flavour or size and about 7,000 gates narrowed; nothing
-# moved; the changed nets and the nets of narrowed gates rerouted, with room
-# for the neighbours that the detailed router moves.
+# moved. Every signal net can be routed again (61,353 nets with the clock
+# nets), because the route stage routes them all from their guides when the
+# incremental route fails.
 [[goal]]
 figure = "cells_added"
 max = 800
@@ -146,4 +147,4 @@ max = 26000
 
 [[goal]]
 figure = "nets_rerouted"
-max = 32000
+max = 62000

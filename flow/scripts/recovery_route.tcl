@@ -18,22 +18,21 @@ if {![grt::have_routes]} {
 file mkdir $recovery_dir/reports
 set drc_report $recovery_dir/reports/recovery_droute_drc.rpt
 
-# Take the wires off the nets whose pins had no access point in an earlier
-# attempt (DRT-1231), and route them again globally with the rest
-set no_access_file $recovery_dir/recovery_no_access.txt
-if {[file exists $no_access_file]} {
-    set channel [open $no_access_file]
-    set pins [lsort -unique [split [string trim [read $channel]] "\n"]]
-    close $channel
-    foreach pin $pins {
-        regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
-        set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-        puts "recovery route: $pin had no access point; routing [$net getName] again"
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+# After a failed attempt, route every signal net again from its guides and
+# keep only the clock nets' wires. In the router's incremental mode a kept pin
+# can lose its access point (DRT-1231), and a retry with those nets rerouted
+# crashed in the router's connectivity check.
+if {[file exists $recovery_dir/recovery_full_route]} {
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr cleared
         }
     }
-    global_route -allow_congestion
+    puts "recovery route: took the wires off $cleared signal nets to route them all again"
 }
 
 # Route the nets without wires; the router keeps the routed ones unless a
