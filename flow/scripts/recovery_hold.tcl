@@ -142,10 +142,6 @@ if {$::env(RECOVERY_HOLD_STEP) eq "find"} {
     load_corners
     read_db $recovery_dir/recovery_routed.odb
     restore_lane_capture
-    set ::clock_tree_built 1
-    set ::env(SIGNOFF_MODE) func
-    read_sdc $func_sdc
-    unset ::env(SIGNOFF_MODE)
     file mkdir $recovery_dir/reports
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -153,6 +149,14 @@ if {$::env(RECOVERY_HOLD_STEP) eq "find"} {
     write_spef $spef
     read_spef -corner ss $spef
     read_spef -corner ff $spef
+
+    # Read the constraints only now: each port budget counts from the
+    # register nearest its clock's mean arrival, and that register must be
+    # chosen on the extracted wires, as sign-off chooses it
+    set ::clock_tree_built 1
+    set ::env(SIGNOFF_MODE) func
+    read_sdc $func_sdc
+    unset ::env(SIGNOFF_MODE)
     report_corner_slack "recovery hold: routed"
     set swaps [setup_repair]
     set channel [open $setup_list w]
