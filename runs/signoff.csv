@@ -1,18 +1,18 @@
 name,figure,value
 trb,bench_carrier_msps_min,63.094
-trb,cell_area_um2,9787.1
+trb,cell_area_um2,9300.04
 trb,core_area_um2,21067.1
 trb,die_area_um2,22376.7
 trb,excepted_endpoints,4912
 trb,exceptions,22
-trb,hold_slack_ns,0.004715
+trb,hold_slack_ns,0.00458
 trb,max_delays_ns,0.94
 trb,period_ns,0.94117
-trb,power_mw,92.5772
-trb,setup_slack_ns,0.007257
+trb,power_mw,90.2198
+trb,setup_slack_ns,0.017586
 trb,synth_cells,59049
 trb,timed_endpoints,52008
-trb,wire_length_um,499014
+trb,wire_length_um,495836
 trb_eco1,bench_carrier_msps_min,63.094
 trb_eco1,cell_area_um2,9869.7
 trb_eco1,core_area_um2,21067.1
