@@ -12,13 +12,57 @@ Every measured figure below stands in a table beside the run that produced it, n
 *Runs*. When a new back-end run replaces the layout, the tables are refreshed with its figures and
 its name.
 
+Release 1.4
+===========
+
+Release 1.4 is release 1.3 with its power and area recovered, and the same function and ports. The recovery
+stages now follow the flow's finishing stage, so the released layout is the recovered one. Its outline, pins,
+pin order and clock tree are those of release 1.3, and every release 1.3 cell stays where it was, apart from the
+hold buffers and scan repeaters that the recovery removed. Cells changed threshold flavour, size and drive in
+place, new hold buffers and scan repeaters fill gaps, and every signal net was routed again. Some gates use the
+kit's drives below x1 (xp5). A top whose flow bars them for its own placement still reads them in this
+block's netlist and Liberty-based timing. A top built for release 1.3 places and connects release 1.4 unchanged.
+Take its views from ``build/recovery/handoff/``, which ``make signoff`` writes from the released layout, and the
+scan order from ``build/recovery/scan_chains.json``.
+
+The scan chains keep their flops, clocks, ports and lengths, but their order changed, so a pattern set written for
+release 1.3's order shifts wrong bits into release 1.4.
+
+The table gives the figures that a top sees, from the released layout's sign-off run and clock report (*Release
+1.4* in the run records).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - setup WNS func at SS, hold WNS at FF
+     - +7.3 ps, +4.7 ps
+     - +17.6 ps, +4.6 ps
+   * - ``core_clk`` insertion and skew at SS
+     - 319.0 ps, 69.6 ps
+     - 319.4 ps, 68.5 ps
+   * - worst lane capture insertion at SS, pin-to-D at SS
+     - 82.6 ps, -14.6 to +30.0 ps
+     - 84.0 ps, -14.1 to +31.4 ps
+   * - lane port skew
+     - 57.9 ps
+     - 57.9 ps
+   * - power
+     - 92.58 mW
+     - 90.22 mW
+   * - cell area
+     - 9,787.1 um2
+     - 9,300.0 um2
+
 Release 1.3
 ===========
 
-Release 1.3 is a new run of the flow from the merged RTL, which now contains ECO 1. It leaves out the power
-and area recovery of release 1.2, and release 1.2's layout is not its hand-off. Take its views from
-``build/flow/handoff/``, which ``make signoff`` writes from the flow's final layout, and the scan order from
-``build/flow/scan_chains.json``. The drop report of release 1.1 behaves as before. Three changes reach the ports:
+Release 1.3 is a new run of the flow from the merged RTL, which now contains ECO 1. It left out the power and area
+recovery of release 1.2. Its views were ``build/flow/handoff/``, which ``make signoff`` writes at commit 7d19133
+from the flow's final layout. The drop report of release 1.1 behaves as before. Three changes reach the ports:
 
 * Register port. ``reg_ack`` rises two ``core_clk`` edges later than in release 1.2, at the fifth edge after
   ``reg_req`` rises, and a request held across a core reset is acknowledged at the seventh edge after the release. A
@@ -145,8 +189,8 @@ The tables below give release 1.0's figures, from the hold-fixed pass. On the EC
 Hand-off views
 ==============
 
-``make handoff`` builds the views from the final routed database into ``build/flow/handoff/``, and ``make
-signoff`` runs it as its last step. None of these files is kept in the repository.
+``make handoff`` builds the views from the released layout's routed database into ``build/recovery/handoff/``,
+and ``make signoff`` runs it as its last step. None of these files is kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -202,20 +246,20 @@ delay at SS.
      - Result
      - Run
    * - ``func`` at SS
-     - setup +18.25 ps, hold +14.45 ps, 1,540 port slacks match
-     - hold-fixed pass
+     - setup +17.59 ps, hold +17.91 ps, 1,540 port slacks match
+     - release 1.4, recovery run 3
    * - ``func`` at FF
-     - setup +251.46 ps, hold +2.10 ps, 1,540 port slacks match
-     - hold-fixed pass
+     - setup +254.16 ps, hold +4.58 ps, 1,540 port slacks match
+     - release 1.4, recovery run 3
    * - ``shift`` at SS
-     - setup +107.23 ps, hold +13.65 ps, 1,540 port slacks match
-     - hold-fixed pass
+     - setup +131.51 ps, hold +25.59 ps, 1,540 port slacks match
+     - release 1.4, recovery run 3
    * - ``shift`` at FF
-     - setup +232.14 ps, hold +3.88 ps, 1,540 port slacks match
-     - hold-fixed pass
+     - setup +229.71 ps, hold +5.16 ps, 1,540 port slacks match
+     - release 1.4, recovery run 3
    * - timing models
-     - 770 signal ports each, 350 clock-to-output arcs, FF from 0.49 to 0.67 of SS
-     - hold-fixed pass
+     - 770 signal ports each, 350 clock-to-output arcs, FF from 0.47 to 0.61 of SS
+     - release 1.4, recovery run 3
 
 Outline and pins
 ================
@@ -277,27 +321,28 @@ where one is over.
    * - Figure
      - Value
      - Run
-   * - ``core_clk`` insertion over its 10,072 sinks, bank clock pins included, SS / FF (limit 350 ps)
-     - 244.7 to 284.4 ps / 148.9 to 180.5 ps
-     - hold-fixed pass
+   * - ``core_clk`` insertion over its 10,077 sinks, bank clock pins included, SS / FF (limit 350 ps)
+     - 250.9 to 319.4 ps / 155.8 to 204.9 ps
+     - release 1.4, recovery run 3
    * - ``core_clk`` skew, SS / FF (limit 80 ps)
-     - 39.7 ps / 31.6 ps
-     - hold-fixed pass
+     - 68.5 ps / 49.1 ps
+     - release 1.4, recovery run 3
    * - mean clock arrival at the registers, SS / FF: ``core_clk``
-     - 243.0 ps / 153.1 ps
-     - hold-fixed pass
+     - 264.4 ps / 165.9 ps
+     - release 1.4, recovery run 3
    * - mean clock arrival at the registers, SS / FF: ``rx_clk0`` to ``rx_clk3``
-     - 92.8, 106.1, 116.7, 106.9 ps / 54.1, 61.0, 69.7, 62.4 ps
-     - hold-fixed pass
+     - 93.6, 106.0, 123.5, 100.4 ps / 54.6, 61.0, 74.7, 58.7 ps
+     - release 1.4, recovery run 3
    * - mean clock arrival at the registers, SS / FF: ``fabric_clk``
-     - 269.9 ps / 175.0 ps
-     - hold-fixed pass
+     - 279.6 ps / 179.7 ps
+     - release 1.4, recovery run 3
    * - clock-tree pin slew, worst pin, SS / FF, in both modes (limit 60 ps)
-     - 56.6 ps / 50.4 ps, both at ``fabric_clk_arm0_1/A``
-     - hold-fixed pass
+     - 55.8 ps at ``u_core.u_regs.g_carrier[10].rate_value[6]$_DFF_P_/CLK`` / 45.2 ps at
+       ``u_core.u_select.u_window_gate.u_icg/CLK``
+     - release 1.4, recovery run 3
    * - clock-pin slew at the registers and banks, SS / FF / TT (limit 60 ps)
-     - 45.8 ps / 29.5 ps at a register's ``CLK`` / 34.9 ps
-     - hold-fixed pass
+     - 55.8 ps / 41.7 ps at a register's ``CLK`` / 46.1 ps
+     - release 1.4, recovery run 3
 
 The lane skew reports give, for each lane, the insertion and spread of its capture flops and each data and frame
 bit's pin-to-D delay less that insertion, against the specification's 120 ps, 20 ps and 40 ps. The clock report
@@ -318,60 +363,60 @@ largest distance of a port register's clock arrival from the lane clock's mean a
      - Run
    * - 0
      - SS
-     - 74.4
-     - 2.7
-     - -15.7 to +7.3
-     - 28.0
-     - hold-fixed pass
+     - 75.0
+     - 2.6
+     - -8.2 to +15.2
+     - 28.2
+     - release 1.4, recovery run 3
    * - 1
      - SS
-     - 86.3
-     - 1.9
-     - -11.7 to +21.1
-     - 29.1
-     - hold-fixed pass
+     - 84.0
+     - 1.8
+     - -14.1 to +18.5
+     - 31.0
+     - release 1.4, recovery run 3
    * - 2
      - SS
-     - 73.8
-     - 3.0
-     - -5.1 to +30.9
-     - 52.7
-     - hold-fixed pass
+     - 75.0
+     - 2.6
+     - -12.1 to +31.4
+     - 57.9
+     - release 1.4, recovery run 3
    * - 3
      - SS
-     - 78.1
-     - 3.0
-     - -8.5 to +23.9
-     - 38.9
-     - hold-fixed pass
+     - 75.6
+     - 3.6
+     - -4.9 to +20.5
+     - 35.2
+     - release 1.4, recovery run 3
    * - 0
      - FF
-     - 40.6
-     - 1.4
-     - -9.1 to +1.0
+     - 40.8
+     - 1.3
+     - -4.4 to +5.2
      -
-     - hold-fixed pass
+     - release 1.4, recovery run 3
    * - 1
      - FF
-     - 46.7
-     - 1.7
-     - -6.5 to +9.0
+     - 45.0
+     - 1.5
+     - -7.4 to +8.6
      -
-     - hold-fixed pass
+     - release 1.4, recovery run 3
    * - 2
      - FF
-     - 40.7
-     - 1.3
-     - -4.6 to +15.2
+     - 40.8
+     - 1.4
+     - -6.6 to +14.4
      -
-     - hold-fixed pass
+     - release 1.4, recovery run 3
    * - 3
      - FF
-     - 43.1
-     - 1.9
-     - -5.3 to +9.9
+     - 41.4
+     - 2.5
+     - -3.4 to +8.9
      -
-     - hold-fixed pass
+     - release 1.4, recovery run 3
 
 Resets
 ======
@@ -442,13 +487,13 @@ Keep the input delay that the resolved files give ``scan_en`` on ``core_clk`` as
      - FF
      - Run
    * - ``trb_func_<corner>.sdc``
-     - 223.5 to 639.0 ps
-     - 140.7 to 541.9 ps
-     - hold-fixed pass
+     - 242.0 to 663.3 ps
+     - 152.9 to 555.4 ps
+     - release 1.4, recovery run 3
    * - ``trb_shift_<corner>.sdc``
-     - 222.7 to 2,263.0 ps
-     - 142.4 to 2,165.5 ps
-     - hold-fixed pass
+     - 242.7 to 2,285.1 ps
+     - 153.4 to 2,178.6 ps
+     - release 1.4, recovery run 3
 
 The timing model was written from the functional constraints with ``scan_en`` left free, so that it also carries
 the scan ports' arcs, and without a driving cell on the ports. It leaves these out:
@@ -487,77 +532,77 @@ on the layout.
      - Hold, FF (ps)
      - Run
    * - ``rx_data<n>``, ``rx_frame<n>``
-     - +3.6 to +8.5
-     - +0.5 to +4.0
-     - +5.8 to +13.3
-     - +4.3 to +8.6
-     - hold-fixed pass
+     - +3.6 to +7.4
+     - +0.7 to +3.9
+     - +6.4 to +12.5
+     - +4.5 to +7.5
+     - release 1.4, recovery run 3
    * - ``m_axis_tready``
-     - +31.4
-     - +17.4
-     - +20.1
-     - +11.6
-     - hold-fixed pass
+     - +34.7
+     - +19.4
+     - +21.9
+     - +12.8
+     - release 1.4, recovery run 3
    * - ``ft_in_data``, ``ft_in_ctrl``
-     - +20.1 to +27.8
-     - +10.4 to +14.1
-     - +13.1 to +21.8
-     - +10.3 to +12.8
-     - hold-fixed pass
+     - +16.9 to +26.4
+     - +8.2 to +12.7
+     - +9.3 to +19.2
+     - +7.9 to +11.3
+     - release 1.4, recovery run 3
    * - ``scan_in``
-     - +5.1 to +20.9
-     - +3.5 to +11.7
-     - +9.6 to +20.1
-     - +4.7 to +11.7
-     - hold-fixed pass
+     - +4.1 to +23.2
+     - +3.3 to +13.2
+     - +10.2 to +23.4
+     - +5.1 to +13.2
+     - release 1.4, recovery run 3
    * - ``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tsymbol``
-     - -6.4 to -5.0
-     - -3.1 to -2.7
-     - +23.9 to +26.2
-     - +13.6 to +14.8
-     - hold-fixed pass
+     - -9.4 to -7.5
+     - -4.1 to -3.5
+     - +28.8 to +32.3
+     - +15.2 to +16.9
+     - release 1.4, recovery run 3
    * - ``m_axis_tvalid``
-     - -4.5
-     - -3.0
-     - +111.6
-     - +59.0
-     - hold-fixed pass
+     - -7.1
+     - -3.8
+     - +48.8
+     - +24.6
+     - release 1.4, recovery run 3
    * - ``ft_out_data``
-     - -5.8 to -2.0
-     - -2.9 to -2.2
-     - +19.0 to +24.3
-     - +11.3 to +13.6
-     - hold-fixed pass
+     - -9.0 to -4.4
+     - -4.0 to -2.4
+     - +19.3 to +29.6
+     - +10.7 to +15.6
+     - release 1.4, recovery run 3
    * - ``ft_out_ctrl``
-     - -5.8 to -5.0
-     - -3.1 to -2.7
-     - +222.5 to +233.3
-     - +167.9 to +176.3
-     - hold-fixed pass
+     - -6.7 to -5.4
+     - -3.6 to -3.0
+     - +65.1 to +82.0
+     - +38.1 to +47.2
+     - release 1.4, recovery run 3
    * - ``scan_out``
-     - -3.9 to +1.2
-     - -1.9 to -0.9
-     - +11.9 to +30.0
-     - +7.9 to +16.8
-     - hold-fixed pass
+     - -10.9 to -4.2
+     - -4.8 to -3.3
+     - +20.5 to +35.3
+     - +10.5 to +17.5
+     - release 1.4, recovery run 3
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
-     - +207.6 to +261.9
-     - +132.6 to +166.7
+     - +218.8 to +270.4
+     - +133.7 to +165.3
      - no check
      - no check
-     - hold-fixed pass
+     - release 1.4, recovery run 3
    * - ``core_rst_n``, ``fabric_rst_n``, ``rx_rst_n<n>``
-     - +86.4 to +248.1
-     - +53.0 to +163.4
+     - +85.0 to +295.1
+     - +52.5 to +189.2
      - no check
      - no check
-     - hold-fixed pass
+     - release 1.4, recovery run 3
    * - ``reg_ack``, ``reg_rdata``
-     - -273.6 to -256.3
-     - -173.7 to -161.8
+     - -309.2 to -269.9
+     - -195.4 to -166.4
      - no check
      - no check
-     - hold-fixed pass
+     - release 1.4, recovery run 3
 
 Time hold at the outputs, the register port and the resets from ``trb.v`` and ``trb_<corner>.spef``. Use the model
 for setup at the lane, stream and feedthrough ports only with these differences in mind. In ``shift`` the model
@@ -574,9 +619,9 @@ bit inverted once for each flop of the chain. A chain of even length delivers it
 chain of odd length delivers it inverted. Every chain shifts a pattern through in as many clocks as it has flops.
 
 Each lane chain starts with the lane's 17 falling-edge capture flops, then takes its 17 rising-edge capture flops
-and the rest of the lane. Its ``scan_in`` is therefore captured on the falling edge of the lane clock. The 61 flops
+and the rest of the lane. Its ``scan_in`` is therefore captured on the falling edge of the lane clock. The 45 flops
 with an asynchronous reset, the first stages of the data synchronizers and both stages of every reset
-synchronizer, are on no chain. ``build/flow/scan_chains.json`` lists every chain's cells in order from
+synchronizer, are on no chain. ``build/recovery/scan_chains.json`` lists every chain's cells in order from
 ``scan_in``, as traced on the final layout.
 
 .. list-table::
@@ -591,100 +636,100 @@ synchronizer, are on no chain. ``build/flow/scan_chains.json`` lists every chain
      - Run
    * - 0
      - ``rx_clk0``
-     - 310
+     - 321
      - 17
-     - as shifted in
-     - hold-fixed pass
+     - inverted
+     - release 1.4, recovery run 3
    * - 1
      - ``rx_clk1``
-     - 310
+     - 321
      - 17
-     - as shifted in
-     - hold-fixed pass
+     - inverted
+     - release 1.4, recovery run 3
    * - 2
      - ``rx_clk2``
-     - 310
+     - 321
      - 17
-     - as shifted in
-     - hold-fixed pass
+     - inverted
+     - release 1.4, recovery run 3
    * - 3
      - ``rx_clk3``
-     - 310
+     - 321
      - 17
-     - as shifted in
-     - hold-fixed pass
+     - inverted
+     - release 1.4, recovery run 3
    * - 4
      - ``fabric_clk``
-     - 544
+     - 546
      - 0
      - as shifted in
-     - hold-fixed pass
+     - release 1.4, recovery run 3
    * - 5
      - ``core_clk``
-     - 911
+     - 912
      - 0
-     - inverted
-     - hold-fixed pass
+     - as shifted in
+     - release 1.4, recovery run 3
    * - 6
      - ``core_clk``
-     - 912
+     - 913
      - 0
-     - as shifted in
-     - hold-fixed pass
+     - inverted
+     - release 1.4, recovery run 3
    * - 7
      - ``core_clk``
-     - 912
+     - 913
      - 0
-     - as shifted in
-     - hold-fixed pass
+     - inverted
+     - release 1.4, recovery run 3
    * - 8
      - ``core_clk``
-     - 911
+     - 913
      - 0
      - inverted
-     - hold-fixed pass
+     - release 1.4, recovery run 3
    * - 9
      - ``core_clk``
-     - 912
-     - 0
-     - as shifted in
-     - hold-fixed pass
-   * - 10
-     - ``core_clk``
-     - 912
-     - 0
-     - as shifted in
-     - hold-fixed pass
-   * - 11
-     - ``core_clk``
-     - 912
-     - 0
-     - as shifted in
-     - hold-fixed pass
-   * - 12
-     - ``core_clk``
-     - 911
+     - 913
      - 0
      - inverted
-     - hold-fixed pass
+     - release 1.4, recovery run 3
+   * - 10
+     - ``core_clk``
+     - 913
+     - 0
+     - inverted
+     - release 1.4, recovery run 3
+   * - 11
+     - ``core_clk``
+     - 913
+     - 0
+     - inverted
+     - release 1.4, recovery run 3
+   * - 12
+     - ``core_clk``
+     - 913
+     - 0
+     - inverted
+     - release 1.4, recovery run 3
    * - 13
      - ``core_clk``
-     - 912
+     - 913
      - 0
-     - as shifted in
-     - hold-fixed pass
+     - inverted
+     - release 1.4, recovery run 3
    * - 14
      - ``core_clk``
-     - 912
+     - 913
      - 0
-     - as shifted in
-     - hold-fixed pass
+     - inverted
+     - release 1.4, recovery run 3
    * - 15
      - ``core_clk``
-     - 912
+     - 913
      - 0
-     - as shifted in
-     - hold-fixed pass
+     - inverted
+     - release 1.4, recovery run 3
 
 ``scan_en`` drives the scan enable of every scan flop and the test enable of every clock gate, so every gated clock
 runs during shift. ``scripts/scan_shift.sh`` shifts a pattern through every chain of the final netlist with the
@@ -717,17 +762,17 @@ rest of the 3% is left for the chip's grid up to the pins.
      - Left for the chip
      - Run
    * - static drop, ``VDD``
-     - 1.80% (11.3 mV), at a ``core_clk`` leaf buffer
-     - 1.20% (7.6 mV)
-     - hold-fixed pass
+     - 1.76% (11.1 mV), at a ``core_clk`` leaf buffer
+     - 1.24% (7.8 mV)
+     - release 1.4, recovery run 3
    * - static drop, ``VSS``
-     - 1.50% (9.5 mV), at a ``core_clk`` leaf buffer
-     - 1.50% (9.4 mV)
-     - hold-fixed pass
+     - 1.95% (12.3 mV), at a ``core_clk`` leaf buffer
+     - 1.05% (6.6 mV)
+     - release 1.4, recovery run 3
    * - power at SS, ``test=workload``
-     - 93.4 mW, of which 66.9 mW from the banks' Liberty and 1.8 mW leakage
+     - 90.2 mW, of which 66.9 mW from the banks' Liberty and 1.3 mW leakage
      -
-     - hold-fixed pass
+     - release 1.4, recovery run 3
 
 The banks' power rests on their typical-only Liberty, so the power figure is an estimate.
 
@@ -753,13 +798,13 @@ are in *TRB interface*, section Ports, and its behaviour in reset in the section
    * - 1, west
      - 2.16 to 14.31, 48.60 to 84.36
      - 272
-     - 291.7 ps / 190.2 ps
-     - hold-fixed pass
+     - 277.7 ps / 175.5 ps
+     - release 1.4, recovery run 3
    * - 2, east
      - 174.90 to 187.06, 48.60 to 84.36
      - 272
-     - 289.6 ps / 186.0 ps
-     - hold-fixed pass
+     - 323.9 ps / 210.5 ps
+     - release 1.4, recovery run 3
 
 The clock report takes every ``fabric_clk`` register west of the die's middle as the west column, the two reset
 synchronizer flops included.

@@ -501,9 +501,9 @@ asynchronous-reset flops of the synchronizers stay plain.
      - placement stage, synthesis buffers removed
      - hold-fixed pass
    * - cells on the final layout
-     - 63,494, 9,843.6 um2, utilization 57.4%
-     - clock trees, timing repair and scan port buffers added
-     - hold-fixed pass
+     - 60,536, 9,300.0 um2, utilization 54.8%
+     - clock trees, timing repair and scan port buffers added, then the recovery
+     - release 1.4, recovery run 3
 
 The die height H follows from (1.6 H - 4.32)(H - 4.32) = 20,919 um2, which gives H = 117.86 um. It is rounded up to
 a whole number of row pairs (0.54 um), 118.260 um, and the width is 1.6 H = 189.216 um, a whole number of
@@ -628,37 +628,14 @@ wire estimates, so the routed layout lands a few picoseconds either side (the cl
 
 ``fabric_clk`` feeds the two feedthrough columns on opposite edges through one tree. The 120 um branch span keeps
 the columns apart, so each has its own branches, and arm buffers join them to the trunk between them. The two
-columns are balanced, because the 272 paths between them cross the whole die and the port budgets at both edges
-count from the mean clock arrival.
+columns should be balanced, because the 272 paths between them cross the whole die and the port budgets at both
+edges count from the mean clock arrival. The tree of release 1.3, which release 1.4 keeps, is not: its east column's
+mean arrival is 46.1 ps after the west column's at SS and 35.0 ps after it at FF, and every port register stays
+within 34.7 ps of the mean arrival, against sign-off's 62.5 ps (release 1.4, recovery run 3).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 46 26 28
-
-   * - Figure (``make clock-report``, final layout)
-     - SS / FF
-     - Run
-   * - ``core_clk`` insertion, all 10,072 sinks
-     - 284.4 ps / 180.5 ps
-     - hold-fixed pass
-   * - ``core_clk`` skew, all 10,072 sinks
-     - 39.7 ps / 31.6 ps
-     - hold-fixed pass
-   * - lane capture insertion, worst lane
-     - 86.3 ps / 46.7 ps
-     - hold-fixed pass
-   * - lane capture spread, worst lane
-     - 3.0 ps / 1.9 ps
-     - hold-fixed pass
-   * - pin-to-D less insertion, over all lanes
-     - -15.7 to +30.9 ps / -9.1 to +15.2 ps
-     - hold-fixed pass
-   * - ``fabric_clk``, difference of the columns' mean arrivals
-     - 2.1 ps / 4.1 ps
-     - hold-fixed pass
-   * - clock-tree pin slew, worst pin, in both modes
-     - 56.6 ps / 50.4 ps
-     - hold-fixed pass
+``make clock-report`` measures the released layout's trees. Their insertion, skew, lane capture and slew figures
+are given in *TRB chip integration*, section Clocks, and each feedthrough column's mean clock arrival in its
+section Feedthrough.
 
 Constraints
 ===========
@@ -755,18 +732,13 @@ cells.
    * - Figure
      - Value
      - Run
-   * - static drop, VDD / VSS (limit 3%)
-     - 1.80% (11.3 mV) / 1.50% (9.5 mV)
-     - hold-fixed pass
-   * - power at SS with the workload's activity, of which the banks' Liberty gives
-     - 93.4 mW, 66.9 mW
-     - hold-fixed pass
    * - SLVT share of the cells on the final layout, taps and fill aside
-     - 6.1% of 62,896
-     - hold-fixed pass
+     - 1.0% of 59,962
+     - release 1.4, recovery run 3
 
-The banks' power rests on their typical-only Liberty, so the power figure is an estimate. The block's drop and the
-chip's drop up to the M9 pins add, so the chip's share of the 3% is given in *TRB chip integration*, section Power.
+The released layout's static drop on each rail, the chip's share of the 3% and the power at SS are given in *TRB
+chip integration*, section Power, because the block's drop and the chip's drop up to the M9 pins add. The banks'
+power rests on their typical-only Liberty, so the power figure is an estimate.
 
 Scan
 ====
@@ -784,23 +756,15 @@ no asynchronous reset, so their flops are scan flops. Chains never mix clock dom
    * - Chains
      - Clock
      - Content
-     - Flops each
-     - Run
    * - 0 to 3
      - ``rx_clk<n>``
      - lane n's 17 falling-edge and 17 rising-edge capture flops, then the rest of the lane
-     - 321
-     - release 1.3
    * - 4
      - ``fabric_clk``
      - both feedthrough stages, up the west column and down the east
-     - 546
-     - release 1.3
    * - 5 to 15
      - ``core_clk``
      - the core, cut from west to east into 11 slabs of equal count
-     - 912 or 913
-     - release 1.3
 
 ASAP7's scan flop has only a QN output, so every stage of a chain inverts, and a chain of odd length delivers its
 input pattern inverted. The project inserts scan with its own scripts, because ``scan_replace`` fails on ASAP7.
@@ -808,7 +772,8 @@ input pattern inverted. The project inserts scan with its own scripts, because `
 the grid stage. ``flow/scripts/scan_stitch.tcl`` stitches the chains on the placed design by location, each core
 slab as a U that starts and ends at the south edge, where the scan ports are, with a ``BUFx4`` at each scan port.
 The finish stage traces every chain through the final layout and holds it to the stitched order in
-``build/flow/scan_chains.json``. Every clock gate takes ``scan_en`` on its test enable, so the gated clocks run
+``build/flow/scan_chains.json``. The recovery restitches each chain within its flops (Power and area recovery), and
+its finishing stage holds the released layout to ``build/recovery/scan_chains.json``. Every clock gate takes ``scan_en`` on its test enable, so the gated clocks run
 during shift.
 
 A lane chain starts with its falling-edge capture flops, then takes the rising-edge capture flops and the rest of
@@ -816,9 +781,9 @@ the lane. A rising-edge flop that fed a falling-edge one would pass its bit on i
 chain one shift short. In this order each change of edge is a half-cycle hop inside the capture fence, no lockup
 latch is needed, and every chain shifts a pattern through in as many clocks as it has flops.
 
-The 40 flops of the drop report are stitched with the rest of their domains. The lane chains, of 321 flops, and
-the core chains of 913 deliver their pattern inverted. ECO 1's layout of release 1.1 placed those flops into the
-chains of their siblings instead, as its stages at commit 851887a still do.
+The 40 flops of the drop report are stitched with the rest of their domains. ECO 1's layout of release 1.1 placed
+those flops into the chains of their siblings instead, as its stages at commit 851887a still do. Each chain's
+length and the pattern that it delivers on the released layout are given in *TRB chip integration*, section Scan.
 
 ``scan_en`` drives the scan enable of every scan flop and the test enable of every clock gate. The placement stage
 keeps it out of the placer's timing, removes the repair buffers that the placer strings along it, and builds its own
@@ -1062,11 +1027,13 @@ only exceptions.
 Power and area recovery
 =======================
 
-Release 1.1 meets every target, and its cells still carry the cost of closure. The recovery takes power and area
-back from release 1.1's routed layout without changing the function, and gives release 1.2. Its stages
-(``eco/recovery.mk``) run at commit 851887a. Release 1.3 is a new run of the flow and does not include them. The RTL, the bench,
-the model, the cases and the ECO 1 patches are those of release 1.1, and the recovered netlist is judged against
-the same design and resynthesized netlist as ECO 1.
+The flow's routed layout meets every target, and its cells still carry the cost of closure. The recovery takes
+power and area back from that layout without changing the function, and its result is the released layout. Its
+goals are at most 91.5 mW (``power_mw``) and 9,574 um2 (``cell_area_um2``). They were set from the measurement of
+release 1.1 before the first recovery, 7% off the logic's 26.6 mW and 3% off its 9,869.7 um2, and the released
+layout has met them since release 1.2. The recovery first ran on release 1.1's routed layout and gave release
+1.2; those stages and ``signoff/trb_recovery.toml`` run at commit 851887a. From release 1.4 the same stages
+(``flow/recovery.mk``) follow the flow's finishing stage.
 
 What the measurement shows
 --------------------------
@@ -1078,11 +1045,14 @@ mostly in the wires that they drive, and the 4,660 hold buffers 0.44 mW and 340 
 setup slack at every corner in both modes. Every hold buffer on a scan path sits on a hop between two clock nets,
 and most have more slack than the extracted skew needs.
 
+The flow's routed layout of release 1.4 is alike: 92.58 mW and 9,787.1 um2, with 3,589 SLVT cells and 3,944 hold
+buffers, and 59,829 of its 61,753 timed cells have 30 ps of setup slack at every corner in both modes.
+
 Means
 -----
 
-Each means runs as a stage on release 1.1's routed database, with the clock tree held. The savings are those of
-the trials that chose the settings, taken at SS on release 1.1's activity before routing.
+Each means runs as a stage on the flow's routed database, with the clock tree held. The savings are those of the
+trials on release 1.1's layout that chose the settings, taken at SS on its activity before routing.
 
 .. list-table::
    :header-rows: 1
@@ -1095,10 +1065,10 @@ the trials that chose the settings, taken at SS on release 1.1's activity before
      - Every cell with 30 ps of setup slack at SS, TT and FF in both modes moves up one flavour, SLVT to LVT and
        LVT to RVT, the registers included. A change stays only while every path through the cell keeps 25 ps of
        setup slack at SS, the cell keeps 5 ps of hold slack at FF, and its output slew stays within 150 ps at SS,
-       or within 10% of its own where that was higher. Cells below 30 ps are not touched, so the
-       bank write gate enables, at +17.9 ps, keep theirs. The clock tree's buffers and gates, the banks, the scan
-       enable tree and the synchronizers are left out. The hold stage puts the lane capture data paths back to
-       release 1.1's flavours, since RVT there stretched the pin-to-D delay beyond its window. The pin shapes do not change, so no net is routed again.
+       or within 10% of its own where that was higher. Cells below 30 ps are not touched. The
+       clock tree's buffers and gates, the banks, the scan enable tree and the synchronizers are left out. The
+       hold stage puts the lane capture data paths back to their flavours in the flow's layout, since RVT there
+       stretched the pin-to-D delay beyond its window. The pin shapes do not change, so no net is routed again.
      - 3,188 SLVT and 4,897 LVT logic cells and 10,742 registers. With sizing, the logic's 26.55 mW fell to
        25.02 mW on release 1.1's extracted wires
    * - Sizing
@@ -1135,7 +1105,7 @@ the trials that chose the settings, taken at SS on release 1.1's activity before
 Stages
 ------
 
-``make recovery`` runs the stages below on ``build/eco1/6_final.odb`` into ``build/recovery``, at 8 threads.
+``make recovery`` runs the stages below on ``build/flow/6_final.odb`` into ``build/recovery``, at 8 threads.
 
 .. list-table::
    :header-rows: 1
@@ -1144,29 +1114,32 @@ Stages
    * - Stage
      - What it does
    * - slack
-     - ``eco/scripts/recovery_slack.tcl`` times release 1.1's layout with its extraction, one session for each mode
+     - ``flow/scripts/recovery_slack.tcl`` times the flow's layout with its extraction, one session for each mode
        and corner, and writes each cell's worst setup and hold slack.
    * - size
-     - ``eco/scripts/recovery_size.tcl`` reads the layout at SS and FF with the extracted wires, which still fit,
+     - ``flow/scripts/recovery_size.tcl`` reads the layout at SS and FF with the extracted wires, which still fit,
        and changes threshold voltage, size and then narrow drives in batches. After each batch every changed cell
        that misses a margin is put back, until none does.
    * - chains
-     - ``eco/scripts/recovery_chains.tcl`` decides and takes out the hold buffers, restitches the chains and
+     - ``flow/scripts/recovery_chains.tcl`` decides and takes out the hold buffers, restitches the chains and
        writes the new chain file and the lists of removed cells and changed nets.
    * - place
-     - ``eco/scripts/recovery_place.tcl`` takes the fill out and the wires off the changed nets and the nets of
+     - ``flow/scripts/recovery_place.tcl`` takes the fill out and the wires off the changed nets and the nets of
        resized cells, routes globally, puts repeaters on long scan hops and hold buffers in front of the short
        scan inputs, and legalizes the new cells with every start cell held.
    * - detailed route
-     - ``eco/scripts/recovery_route.tcl`` routes the unrouted nets in detail, again from the start for a net whose
-       pin lost its access point, and puts back the start fill that no new cell covers.
+     - ``flow/scripts/recovery_route.tcl`` routes the unrouted nets in detail and puts back the start fill that no
+       new cell covers. If that fails, as on release 1.3's layout, where a kept pin lost its access point
+       (DRT-1231), the second attempt takes the wires off every signal net but the clock nets and routes them all
+       from their guides.
    * - hold repair
-     - ``eco/scripts/recovery_hold.tcl`` first puts every cell from an ``rx_data`` or ``rx_frame`` pin to its
-       capture flop, and the flop, back to release 1.1's master, a change of flavour only. It then extracts the
-       routed layout and times it at SS and FF as sign-off times the functional mode. On each path below 10 ps
+     - ``flow/scripts/recovery_hold.tcl`` first puts every cell from an ``rx_data`` or ``rx_frame`` pin to its
+       capture flop, and the flop, back to its master in the flow's layout, a change of flavour only. It then extracts the
+       routed layout and times it at SS and FF as sign-off times the functional mode, with the constraints read
+       after the extracted wires, so that each port budget counts from the register that sign-off chooses. On each path below 10 ps
        of setup slack at SS, with ``scan_en`` at 0, the three slowest cells not yet changed move one flavour
        faster, in rounds until none is below, at most 400 cells; the narrowed gates' nets were routed again after
-       the size stage judged them on release 1.1's wires. Each register or bank input below 5 ps of hold slack gets hold buffers in front of
+       the size stage judged them on the flow's wires. Each register or bank input below 5 ps of hold slack gets hold buffers in front of
        it, one for each 7 ps that it lacks, legalized with every other cell held, and the detailed route runs
        again on the changed nets. Global route had passed the scan inputs at 10 ps, and the extracted wires
        still left some short.
@@ -1174,11 +1147,12 @@ Stages
      - The flow's finishing stage fills the gaps, traces every chain against the recovery's chain file and
        writes the final views, and the DEF is streamed to GDS.
 
-``signoff/trb_recovery.toml`` signs the recovery off. Its ``[frozen]`` table starts from release 1.1's routed
-database and keeps the ports, pins, pin order, outline, placement and clock tree, with the removed buffers as
-its only exception. Its goals were written before the first run. The bounds on resized cells and rerouted nets
-were raised from 21,000 and 20,000 to 26,000 and 32,000 for the narrow drives, from the trial's counts, as the
-run that added them began.
+``signoff/trb.toml`` signs off the released layout. Its ``[frozen]`` table starts from the flow's routed
+database and keeps the ports, pins, pin order, outline, placement and clock tree, with the removed buffers as its
+only exception. Its goals, the two above and the stages' own bounds, were written before the first run. The bound
+on resized cells, 26,000, is the one that release 1.2's recovery set for the narrow drives from the trial's
+counts. The bound on rerouted nets was raised from 32,000 to 62,000, every signal net, before the second run, when
+the route stage's full second attempt was added.
 
 Verification
 ============
@@ -1330,7 +1304,8 @@ proofs leave three points open:
 placement, the placement gate, the floorplan check and ``signoff run --early``. Coverage has been in it since the
 RTL freeze.
 
-Release 1.3 has one configuration, ``signoff/trb.toml`` on the RTL in ``rtl/`` and the bench in ``tb/``. The
+Release 1.4 has one configuration, ``signoff/trb.toml`` on the RTL in ``rtl/``, the bench in ``tb/`` and the
+released layout in ``build/recovery``. The
 mutant and coverage figures below come from two runs of this command at commit 876d538, one for the first draw and
 one with ``--seed 2`` for the second::
 

@@ -323,3 +323,30 @@ that the stage does not give.
      - 0
      - 9,787
      - Release 1.3
+   * - release 1.4, recovery run 1 (files of 10a0684, working build)
+     - recovery place stage and global route; detailed route failed (DRT-1231 twice, then a crash of the router)
+     - 0.0
+     - 0
+     - -28.4
+     - 0
+     - --
+     - 9,292
+     - Release 1.4
+   * - release 1.4, recovery run 2 (files of 2099a5a, from the route stage, working build)
+     - GDS; sign-off stopped after slack failed (FF hold -3.4 ps at 9 feedthrough inputs)
+     - --
+     - --
+     - -3.4
+     - 0
+     - --
+     - 9,294
+     - Release 1.4
+   * - release 1.4, recovery run 3 (files of 19a5f5c, from the hold stage; sign-off --record at 19a5f5c)
+     - GDS, sign-off SIGNOFF PASS (29, goals 9 of 9) and every own check passing
+     - +17.6
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 9,300
+     - Release 1.4
