@@ -95,5 +95,40 @@ A clean checkout at commit 10a0684 had built the flow and the recovery up to the
 crash was found. It was continued at 2099a5a, where its recovered database and netlist were byte for byte those of
 the second run, and stopped during its sign-off.
 
-``.ci/run`` in a clean clone of commit a9bac1b, with an empty home, passed in 657 seconds beside a clean-checkout
+Clean checkout
+--------------
+
+A fresh clone of commit 19a5f5c, with an empty build folder and an empty home (``env -i`` with only ``PATH``,
+``HOME``, ``FLOW_HOME``, ``PDK_ROOT`` and ``PYTHON_EXE``), ran ``make signoff`` at 8 threads: the flow from synthesis
+to GDS, the recovery, the project's own checks and ``signoff run signoff/trb.toml -j 8``, in 7,735 seconds, beside
+CI and the project's documents work. Its recovery took the same path as run 3 (DRT-1231 at the same pin, then the
+full route, 95 short inputs and 106 hold buffers), and its ``6_final.odb``, ``6_final.v``, ``6_final.def`` and chain
+file are byte for byte those of run 3. Its GDS differs from run 3's only in the dates of one library and 215
+structure header records. The own checks passed, and sign-off failed only the record, since that commit still held
+release 1.3's rows::
+
+    fail cell_area_um2: 9300, recorded as 9787.1 (within 196)
+    fail power_mw: 90.22, recorded as 92.577 (within 1.85)
+    SIGNOFF FAIL trb (not signed off): 28 passed; failed: record; not applicable: lock, antenna, rebuilt, levels, faults
+
+In the same checkout at commit fdc98f8, which holds run 3's rows and differs from 19a5f5c only in ``runs/`` and the
+documents, ``make signoff`` found every stage up to date by its input digests, ran the own checks and the sign-off
+command, and ended with exit status 0 after 970 seconds::
+
+    gate: 0 failed
+    clock: PASS in func
+    clock: PASS in shift
+    XSIM PASS
+    SCAN PASS
+    handoff: all 13 views are in build/recovery/handoff
+    PASS  frozen       7 of 7 items passed
+    PASS  goals        9 of 9 items passed
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS trb: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    signoff: own checks and sign-off exit 0
+
+The lock is not compared from the clone's folder; ``signoff run signoff/trb.toml --only lock`` in the project's
+folder at commit fdc98f8 gave ``PASS lock 2 of 2``. Release 1.4 is signed off on this run.
+
+``.ci/run`` in a clean clone of commit a9bac1b, with an empty home, passed in 657 seconds beside the clean-checkout
 ``make signoff``.

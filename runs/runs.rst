@@ -350,3 +350,12 @@ that the stage does not give.
      - 0
      - 9,300
      - Release 1.4
+   * - release 1.4: make signoff in a fresh clone of 19a5f5c, empty build and home (7,735 s, 8 threads), then at fdc98f8 in the same checkout (970 s)
+     - GDS; layout byte for byte run 3's; at fdc98f8 SIGNOFF PASS (29, record 16 of 16) and every own check passing
+     - +17.6
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 9,300
+     - Release 1.4

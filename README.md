@@ -28,7 +28,10 @@ Each figure names the run that made it, and the runs are recorded in `runs/` (`r
 `runs/release14.rst` the record of release 1.4). The release 1.4 figures come from the third recovery run on
 release 1.3's routed layout (the hold stage onward, on the files of commit 19a5f5c), judged by
 `signoff run signoff/trb.toml --record` at commit 19a5f5c (SIGNOFF PASS, 29 passed, goals 9 of 9) and by the
-project's own checks on that layout, all passing. The release 1.3 column is release 1.3's fourth run, from
+project's own checks on that layout, all passing. A fresh clone of commit 19a5f5c with an empty build folder and an
+empty home built the same netlist, DEF and database from the RTL with `make signoff`, and at commit fdc98f8, which
+holds the record rows, `make signoff` in that checkout rebuilt nothing and passed (SIGNOFF PASS, 29 passed, the
+record 16 of 16, every own check passing). The release 1.3 column is release 1.3's fourth run, from
 `runs/release13.rst`.
 
 | target (the specification's) | release 1.4 | release 1.3 |
@@ -64,11 +67,12 @@ The bank views are typical only, so paths through the banks and the banks' power
 
 ## Closed and open
 
-Release 1.4 meets every target of release 1.3 and both recovery goals: 90.22 mW against at most 91.5 mW, and
+Release 1.4 is signed off. It meets every target of release 1.3 and both recovery goals: 90.22 mW against at most 91.5 mW, and
 9,300.0 um2 against at most 9,574 um2, from the sign-off run of the third recovery run, whose
 `signoff run --record` wrote `runs/signoff.csv` (SIGNOFF PASS, 29 passed). The project's own checks passed on
 that layout: the placement gate, the clock report in both modes, the four-state simulation, the scan shift
-simulation of all 16 chains and the 13 hand-off views.
+simulation of all 16 chains and the 13 hand-off views. `make signoff` in a clean checkout repeated the layout byte
+for byte and passed, as the targets above say.
 
 `signoff/pending` is empty.
 
