@@ -751,7 +751,7 @@ no asynchronous reset, so their flops are scan flops. Chains never mix clock dom
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 16 36 12 24
+   :widths: 16 20 64
 
    * - Chains
      - Clock
