@@ -130,5 +130,5 @@ command, and ended with exit status 0 after 970 seconds::
 The lock is not compared from the clone's folder; ``signoff run signoff/trb.toml --only lock`` in the project's
 folder at commit fdc98f8 gave ``PASS lock 2 of 2``. Release 1.4 is signed off on this run.
 
-``.ci/run`` in a clean clone of commit a9bac1b, with an empty home, passed in 657 seconds beside the clean-checkout
-``make signoff``.
+``.ci/run`` in a clean clone with an empty home passed at commit a9bac1b in 657 seconds, beside the clean-checkout
+``make signoff``, and at commit 888518d, which records that run, in 607 seconds.
